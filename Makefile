@@ -17,7 +17,7 @@ BACK_ENV  := $(FLOW_ENV) BACKEND=$(BACKEND)
 STAGE     := flow/lib/stage.sh
 OPENROAD  := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan global_place place picture verify mutants early check_place check_faults ci clean
+.PHONY: all synth floorplan global_place place picture model verify mutants early check_place check_faults ci clean
 
 all: place picture
 
@@ -48,6 +48,9 @@ picture: place
 	    $(KLAYOUT_PYTHON) flow/lib/picture.py
 
 # VERIFICATION
+model:
+	$(PYTHON) model/test_aml_model.py
+
 verify:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/verify
 
@@ -65,7 +68,7 @@ check_faults: place
 	checks/faults.sh $(BUILD)/3_place.odb
 
 # CI: the README's test command
-ci: verify place early check_place check_faults
+ci: model verify place early check_place check_faults
 
 include flow/backend.mk
 include checks/checks.mk

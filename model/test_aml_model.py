@@ -126,6 +126,60 @@ def test_clean_box_centred_on_pixel_is_exact():
         assert (mark["ox"], mark["oy"]) == (128, 128)
 
 
+def covered_box(cx, cy, side=15, level=255, width=64, height=48):
+    def coverage(k, low, high):
+        return max(0.0, min(k + 0.5, high) - max(k - 0.5, low))
+    columns = np.array([coverage(x, cx - side / 2, cx + side / 2) for x in range(width)])
+    rows = np.array([coverage(y, cy - side / 2, cy + side / 2) for y in range(height)])
+    return np.rint(level * np.outer(rows, columns)).astype(np.int64)
+
+
+def test_refinement_follows_high_contrast_box():
+    # Edges of 255 levels would saturate an unscaled magnitude and pin the result near a half pixel
+    found = []
+    for step in range(11):
+        cx = 30 + 0.1 * step
+        cy = 22 + 0.1 * step
+        mark = m.locate(m.gradients(covered_box(cx, cy)), clean_box_words(), 1, [0] * 16)
+        assert not mark["no_ref_x"] and not mark["no_ref_y"]
+        assert abs(mark["mx"] / 256 - cx) <= 0.15 and abs(mark["my"] / 256 - cy) <= 0.15, (cx, mark["mx"], mark["my"])
+        found.append((mark["mx"], mark["my"]))
+    for before, after in zip(found, found[1:]):
+        assert after[0] > before[0] and after[1] > before[1]
+
+
+def outline_weights(widen):
+    image = np.zeros((32, 32), dtype=np.int64)
+    image[6:26, 6:26] = 160
+    outline = m.gradients(image) >= 16
+    ys, xs = np.nonzero(outline)
+    weights = np.zeros((32, 32), dtype=np.int64)
+    for j in range(32):
+        for i in range(32):
+            distance = int(np.min(np.maximum(np.abs(ys - j), np.abs(xs - i))))
+            if distance <= widen:
+                weights[j, i] = 255 - 40 * distance
+    return m.template_words(weights) * 2
+
+
+def box_at(cx, cy, width=64, height=48):
+    p = np.full((height, width), 40, dtype=np.int64)
+    p[cy - 10:cy + 10, cx - 10:cx + 10] = 200
+    return p
+
+
+def test_every_offset_modulo_8(widen=4):
+    # A 20 x 20 box centred between pixels, at every offset from the 8-pixel template grid
+    words = outline_weights(widen)
+    for x_offset in range(8):
+        for y_offset in range(8):
+            cx = 32 + x_offset
+            cy = 24 + y_offset
+            mark = m.locate(m.gradients(box_at(cx, cy)), words, 0, [0] * 16)
+            found = (mark["mx"] / 256 + 0.5, mark["my"] / 256 + 0.5)
+            assert not mark["no_mark"] and found == (cx, cy), (x_offset, y_offset, found)
+
+
 def test_line_fit():
     g = np.zeros((48, 64), dtype=np.int64)
     for y in range(48):

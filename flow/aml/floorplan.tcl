@@ -44,7 +44,8 @@ set line_buffers [lsort -command {apply {{a b} {string compare [$a getName] [$b 
 # OUTLINE
 # The die is aspect_ratio times wider than tall, and the core inside the margins holds cells and macros
 # at core_utilization. The margins are whole sites and rows, so the core starts on the track grid.
-set core_area [expr {($::synth_cell_area + $macro_area) / $core_utilization}]
+# The cell area is the one measured at RTL freeze, which fixes the outline.
+set core_area [expr {($frozen_cell_area + $macro_area) / $core_utilization}]
 set linear [expr {2 * $margin_x + 2 * $aspect_ratio * $margin_y}]
 set die_height [expr {($linear + sqrt($linear ** 2 - 4 * $aspect_ratio * (4 * $margin_x * $margin_y - $core_area)))
     / (2 * $aspect_ratio)}]
@@ -58,7 +59,7 @@ set y1 [expr {$y0 + $core_height}]
 set die_width [expr {$x1 + $margin_x}]
 set die_height [expr {$y1 + $margin_y}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list $x0 $y0 $x1 $y1]
-set utilization [expr {($::synth_cell_area + $macro_area) / ($core_width * $core_height)}]
+set utilization [expr {($frozen_cell_area + $macro_area) / ($core_width * $core_height)}]
 utl::info FLW 11 [format "die %.2f x %.2f um, core %.2f x %.2f um (%d rows), utilization %.4f" \
     $die_width $die_height $core_width $core_height $core_rows $utilization]
 

@@ -32,6 +32,7 @@ set abc_script "+strash;dch;map,{D},-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
 
 # FLOORPLAN
 set core_utilization 0.50
+set frozen_cell_area 820374                  ;# um2, standard cells of the routed block at RTL freeze
 set aspect_ratio     1.4
 set margin_x         10.08                   ;# 21 sites
 set margin_y         11.34                   ;# 3 rows
