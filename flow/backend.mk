@@ -62,4 +62,4 @@ check_final: final
 	$(BACK_ENV) ODB=$(BUILD)/6_final.odb $(OPENROAD) checks/placement.tcl
 
 check_clock: final
-	$(BACK_ENV) ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef $(OPENROAD) checks/clock_tree.tcl
+	$(BACK_ENV) ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final_slow.spef $(OPENROAD) checks/clock_tree.tcl

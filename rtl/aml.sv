@@ -204,9 +204,9 @@ module aml (
     logic [31:0] m_address;
     logic        tpl_read;
     logic [7:0]  tpl_address;
-    logic [4:0]  f_rotate;
+    logic [1:0][4:0] f_rotate_replica;
     logic [15:0] f_keep;
-    logic [4:0]  m_rotate;
+    logic [1:0][4:0] m_rotate_replica;
     logic        m_mirror;
     logic [15:0] m_keep;
     logic        lane_load;
@@ -244,9 +244,9 @@ module aml (
         .m_address       (m_address),
         .tpl_read        (tpl_read),
         .tpl_address     (tpl_address),
-        .f_rotate        (f_rotate),
+        .f_rotate_replica (f_rotate_replica),
         .f_keep          (f_keep),
-        .m_rotate        (m_rotate),
+        .m_rotate_replica (m_rotate_replica),
         .m_mirror        (m_mirror),
         .m_keep          (m_keep),
         .lane_load       (lane_load),
@@ -307,7 +307,7 @@ module aml (
 
     aml_rotmir u_rotmir_f (
         .span   (f_span),
-        .rotate (f_rotate),
+        .rotate (f_rotate_replica),
         .mirror (1'b0),
         .keep   (f_keep),
         .bytes  (f_bytes)
@@ -315,7 +315,7 @@ module aml (
 
     aml_rotmir u_rotmir_m (
         .span   (m_span),
-        .rotate (m_rotate),
+        .rotate (m_rotate_replica),
         .mirror (m_mirror),
         .keep   (m_keep),
         .bytes  (m_bytes)

@@ -27,9 +27,9 @@ module aml_agen (
     output logic [7:0]   tpl_address,
 
     // bank output stage
-    output logic [4:0]   f_rotate,
+    output logic [1:0][4:0] f_rotate_replica,
     output logic [15:0]  f_keep,
-    output logic [4:0]   m_rotate,
+    output logic [1:0][4:0] m_rotate_replica,
     output logic         m_mirror,
     output logic [15:0]  m_keep,
     output logic         lane_load,
@@ -500,7 +500,17 @@ module aml_agen (
         end
     end
 
-    assign {f_rotate, f_keep, m_rotate, m_mirror, m_keep} = network[3];
+    assign f_keep   = network[3][37:22];
+    assign m_mirror = network[3][16];
+    assign m_keep   = network[3][15:0];
+
+    // ROTATE REPLICAS
+    // A rotate amount selects 256 multiplexers in two halves beside different bank channels, so
+    // each half takes its own copy of the last stage and no select net spans both channels.
+    always_ff @(posedge pipe_clk) begin
+        f_rotate_replica <= {2{network[2][42:38]}};
+        m_rotate_replica <= {2{network[2][21:17]}};
+    end
 
     assign lane_load     = stage_load[3];
     assign lane_template = lane_tag[3][0];

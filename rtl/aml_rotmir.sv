@@ -1,7 +1,7 @@
 // Rotate and mirror network from a 32-pixel bank span to 16 lane bytes.
 module aml_rotmir (
     input  logic [255:0] span,      // byte j holds the pixel with x mod 32 = j
-    input  logic [4:0]   rotate,
+    input  logic [1:0][4:0] rotate, // one copy of the amount for each half
     input  logic         mirror,
     input  logic [15:0]  keep,
     output logic [127:0] bytes
@@ -22,8 +22,8 @@ module aml_rotmir (
             end
             for (int level = 0; level < 4; level++) begin
                 for (int i = 0; i < 16; i++) begin
-                    stage[h][level + 1][i] = rotate[3 - level] ? stage[h][level][(i + (8 >> level)) % 16]
-                                                               : stage[h][level][i];
+                    stage[h][level + 1][i] = rotate[h][3 - level] ? stage[h][level][(i + (8 >> level)) % 16]
+                                                                  : stage[h][level][i];
                 end
             end
             for (int i = 0; i < 16; i++) begin
@@ -39,7 +39,7 @@ module aml_rotmir (
 
     always_comb begin
         for (int i = 0; i < 16; i++) begin
-            source[i]  = 5'(i) + rotate;
+            source[i]  = 5'(i) + rotate[i / 8];
             rotated[i] = source[i][4] ? half_rotated[1][i] : half_rotated[0][i];
         end
     end

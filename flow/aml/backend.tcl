@@ -15,6 +15,7 @@ set clock_gate_clusters   {4 300}            ;# clock gates on the tree, by numb
 set clock_tree_options    {}                 ;# further clock_tree_synthesis options
 set clock_recentre_distance 20               ;# um, a tree buffer further from the centre of its loads moves
 set clock_gate_sinks     100                 ;# a gate with more sinks is cloned by location
+set clock_gate_trees     1                   ;# own short subtree under each clock gate
 set clock_gate_cell      sg13g2_slgcp_1
 set macro_clock_advance  0.50                ;# ns ahead of the mean register arrival, slow corner
 set macro_clock_buffer   sg13g2_buf_8
@@ -32,7 +33,7 @@ set antenna_rounds    3
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules         $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set eco_rounds        3                      ;# timing and electrical repair rounds on the routed database
-# Sign-off extracts the slow corner with 1.12 times the nominal capacitance that the flow reads
-set setup_margin      0.15                   ;# ns
+# The ECO reads each corner with sign-off's capacitance scale, so a small margin is enough
+set setup_margin      0.05                   ;# ns
 set macro_pin_buffer  sg13g2_buf_4
 set macro_pin_limits  {0.5952 0.064}         ;# ns and pF, the SRAM views' pin limits at the slow corner

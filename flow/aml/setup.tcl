@@ -55,3 +55,4 @@ set sync_first_stage  {*_sync*.stage1$*}     ;# never the last flop of a chain
 # TIMING CORNERS
 set fast_corner      fast_1p32V_m40C
 set sram_fast_corner fast_1p32V_m55C
+set extraction_scale {slow 1.12 fast 0.88}   ;# capacitance of the max-RC and min-RC extraction corners

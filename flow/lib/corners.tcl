@@ -85,3 +85,21 @@ proc report_corners {stage} {
     puts [read [set file [open $build/reports/${stage}_corners.txt]]]
     close $file
 }
+
+# Extracted wires at each corner. The nominal SPEF is written again with its capacitance unit scaled
+# as sign-off does for the slow and fast extraction corners, and each scene reads its own copy.
+proc read_corner_parasitics {spef} {
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+        utl::error FLW 90 "$spef has no capacitance unit of 1 PF to scale"
+    }
+    foreach {scene scale} $::extraction_scale {
+        set copy "[file rootname $spef]_$scene.spef"
+        set file [open $copy w]
+        puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $file
+        read_spef -corner $scene $copy
+    }
+}

@@ -177,8 +177,10 @@ utl::info FLW 63 "[dict size $macro_pins] macros leave the tree"
 # where no macro is. The largest region stays on the clock port and sets the insertion delay.
 set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set root_master [$db findMaster $clock_root_buffer]
+set tree_nets {}
 foreach clock [lmap object [all_clocks] {get_name $object}] {
     set clock_net [[$block findBTerm $clock] getNet]
+    lappend tree_nets [$clock_net getName]
     set groups {}
     foreach iterm [input_loads $clock_net] {
         dict lappend groups [iterm_region $iterm] $iterm
@@ -206,6 +208,7 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
         }
         set buffer [odb::dbInst_create $block $root_master "${clock}_region${index}_root"]
         set region_net [odb::dbNet_create $block "${clock}_region$index"]
+        lappend tree_nets [$region_net getName]
         lassign [$nearest getAvgXY] found x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -220,6 +223,105 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
     }
 }
 
+# GATED SUBTREES
+# The tree builder grows a binary H-tree under each clock gate, five levels for 64 registers, and pads
+# every other branch to match. Each gate gets a short tree of its own instead: a buffer beside the
+# gate, then a level of buffers for every eight groups, then a leaf buffer for every eight registers,
+# the groups cut by halving the sinks along their longer side. The tree builder is then given the
+# ungated nets only.
+proc split_groups {points count} {
+    if {$count <= 1} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set left_count [expr {$count / 2}]
+    set cut [expr {int(round([llength $sorted] * double($left_count) / $count))}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $left_count] \
+        [split_groups [lrange $sorted $cut end] [expr {$count - $left_count}]]]
+}
+
+proc centre_of {points} {
+    set sx 0
+    set sy 0
+    foreach point $points {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+    }
+    return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
+set tree_index 0
+proc gate_tree_buffer {master x y input_net} {
+    set name "gatetree_$::tree_index"
+    incr ::tree_index
+    set buffer [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block "${name}_net"]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $net
+    return $net
+}
+
+if {$clock_gate_trees} {
+    set leaf_master [$db findMaster $clock_sink_buffer]
+    set branch_master [$db findMaster $clock_tree_buffer]
+    set gated_nets {}
+    foreach gate [$block getInsts] {
+        if {[$gate getMaster] ne $gate_master} {
+            continue
+        }
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set sinks [input_loads $gated_net]
+        if {![llength $sinks]} {
+            continue
+        }
+        # Points carry their sink so that a group keeps its members through the sorting
+        set points [lmap iterm $sinks {concat [lrange [$iterm getAvgXY] 1 2] [list $iterm]}]
+        foreach iterm $sinks {
+            $iterm disconnect
+        }
+        lassign [$gate getLocation] gx gy
+        set root_net [gate_tree_buffer $branch_master $gx $gy $gated_net]
+        set leaf_count [expr {int(ceil([llength $points] / double($clock_cluster_size)))}]
+        if {$leaf_count == 1} {
+            foreach point $points {
+                [lindex $point 2] connect $root_net
+            }
+            lappend gated_nets [$gated_net getName]
+            continue
+        }
+        set leaves {}
+        foreach group [split_groups $points $leaf_count] {
+            lassign [centre_of $group] cx cy
+            lappend leaves [list $cx $cy $group]
+        }
+        set branch_count [expr {int(ceil([llength $leaves] / double($clock_cluster_size)))}]
+        foreach branch [split_groups $leaves $branch_count] {
+            if {$branch_count > 1} {
+                lassign [centre_of $branch] bx by
+                set branch_net [gate_tree_buffer $branch_master $bx $by $root_net]
+            } else {
+                set branch_net $root_net
+            }
+            foreach leaf $branch {
+                lassign $leaf cx cy group
+                set leaf_net [gate_tree_buffer $leaf_master $cx $cy $branch_net]
+                foreach point $group {
+                    [lindex $point 2] connect $leaf_net
+                }
+            }
+        }
+        lappend gated_nets [$gated_net getName]
+    }
+    utl::info FLW 72 "$tree_index buffers in the subtrees of [llength $gated_nets] clock gates"
+}
+
 global_connect
 estimate_parasitics -placement
 repair_design
@@ -231,7 +333,8 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $clock_cluste
     -distance_between_buffers $clock_buffer_distance -branching_point_buffers_distance $clock_branch_distance \
     -macro_clustering_size [lindex $clock_gate_clusters 0] -macro_clustering_max_diameter [lindex $clock_gate_clusters 1] \
     -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
-    -sink_clustering_buffer $clock_sink_buffer -repair_clock_nets -apply_ndr none {*}$clock_tree_options
+    -sink_clustering_buffer $clock_sink_buffer -repair_clock_nets -apply_ndr none {*}$clock_tree_options \
+    {*}[expr {$clock_gate_trees ? [list -clk_nets $tree_nets] : {}}]
 report_cts -out_file $build/reports/cts_tree.txt
 set ::clock_tree_built 1
 read_flow_sdc
@@ -255,6 +358,7 @@ proc inside_macro {x y} {
     }
     return 0
 }
+
 
 set recentred 0
 for {set pass 0} {$pass < 3} {incr pass} {

@@ -29,7 +29,7 @@ proc read_routed_parasitics {} {
     close $script
     exec openroad -exit -no_init -threads $::env(THREADS) $build/5_2_eco_extract.tcl \
         > $build/logs/eco_extract.log 2>@1
-    read_spef $build/5_2_eco.spef
+    read_corner_parasitics $build/5_2_eco.spef
     file delete $build/5_2_eco_work.odb
 }
 

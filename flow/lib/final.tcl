@@ -18,7 +18,7 @@ write_verilog -remove_cells $fill_cells $build/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+read_corner_parasitics $build/6_final.spef
 
 # REPORTS
 source flow/lib/report.tcl
