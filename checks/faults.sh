@@ -84,6 +84,10 @@ sed 's/^set scan_chains .*/set scan_chains 7/' "flow/$block/setup.tcl" > "$out/c
 run_check chain_setting "$database" SETUP="$out/chain_setting.tcl"
 expect_failure chain_setting "chain setting" "scan_chains 7, planned 8"
 
+sed 's/^set frozen_cell_area .*/set frozen_cell_area 700000/' "flow/$block/setup.tcl" > "$out/area_setting.tcl"
+run_check area_setting "$database" SETUP="$out/area_setting.tcl"
+expect_failure area_setting "utilization outline" "from 700000 um2 of cells at RTL freeze"
+
 # UNREADABLE INPUT
 run_check missing_database "$out/no_such.odb"
 expect_failure missing_database "input" "cannot read"

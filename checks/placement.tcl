@@ -70,7 +70,7 @@ if {[catch {source $setup_file} message]} {
 if {[catch {source $backend_file} message]} {
     unreadable $backend_file $message
 }
-foreach setting {core_utilization aspect_ratio place_density scan_chains signal_layers cell_lib sram_dir
+foreach setting {core_utilization frozen_cell_area aspect_ratio place_density scan_chains signal_layers cell_lib sram_dir
     sram_corner macros flow_sdc fill_cells} {
     if {![info exists $setting]} {
         unreadable $setup_file "no setting $setting"
@@ -130,7 +130,7 @@ set core_width [expr {[$core xMax] - [$core xMin]}]
 set core_height [expr {[$core yMax] - [$core yMin]}]
 set core_area [expr {double($core_width) * $core_height}]
 
-# Cell area of the synthesized netlist, which sized the outline and the strip band
+# Cell area of the synthesized netlist, reported beside the area at freeze
 if {[catch {open $netlist_file} channel]} {
     unreadable $netlist_file $channel
 }
@@ -174,17 +174,18 @@ if {$synth_macros != [llength $macro_insts]} {
 }
 
 # UTILIZATION
-# The outline is sized from the synthesized area and rounded to whole rows and sites, which bounds
-# its utilization around the target. The placed design may grow by scan cells and buffers, but
-# must stay under the ceiling that revision B reaches after ceding its strip.
+# The outline is sized from the cell area measured at RTL freeze and rounded to whole rows and sites,
+# which bounds its utilization around the target. The design as placed or routed must stay under the
+# ceiling that revision B reaches after ceding its strip.
 set rounding [expr {$row_dbu / (2.0 * $core_height) + $site_dbu / (2.0 * $core_width)}]
-set outline_utilization [expr {($synth_area + $macro_area) / $core_area}]
+set frozen_area [expr {$frozen_cell_area * $dbu * $dbu}]
+set outline_utilization [expr {($frozen_area + $macro_area) / $core_area}]
 set tolerance [expr {$target_utilization * $rounding}]
 report "utilization outline" [expr {abs($outline_utilization - $target_utilization) <= $tolerance
     && abs($core_utilization - $target_utilization) < 1e-9}] \
-    [format "%.4f from %.0f um2 of synthesized cells and the macros over a %s x %s um core, target %.2f +- %.4f,\
-    setting %.2f" $outline_utilization [expr {$synth_area / $dbu / $dbu}] [microns $core_width] \
-    [microns $core_height] $target_utilization $tolerance $core_utilization]
+    [format "%.4f from %.0f um2 of cells at RTL freeze and the macros over a %s x %s um core, target %.2f +- %.4f,\
+    setting %.2f; synthesized cells %.0f um2" $outline_utilization $frozen_cell_area [microns $core_width] \
+    [microns $core_height] $target_utilization $tolerance $core_utilization [expr {$synth_area / $dbu / $dbu}]]
 
 set die_width [expr {[$die xMax] - [$die xMin]}]
 set die_height [expr {[$die yMax] - [$die yMin]}]
@@ -196,11 +197,10 @@ report "aspect ratio" [expr {abs($aspect - $target_aspect) <= $aspect_tolerance
     $aspect $target_aspect $aspect_tolerance $aspect_ratio]
 
 set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
-report "utilization placed" [expr {$placed_utilization >= $target_utilization - $tolerance
-    && $placed_utilization <= $strip_ceiling}] \
-    [format "%.4f with %d cells (%.0f um2) and %d macros (%.0f um2), window %.4f to %.2f (revision B ceiling)" \
+report "utilization placed" [expr {$placed_utilization <= $strip_ceiling}] \
+    [format "%.4f with %d cells (%.0f um2) and %d macros (%.0f um2), at most %.2f (revision B ceiling)" \
     $placed_utilization [llength $cells] [expr {$cell_area / $dbu / $dbu}] [llength $macro_insts] \
-    [expr {$macro_area / $dbu / $dbu}] [expr {$target_utilization - $tolerance}] $strip_ceiling]
+    [expr {$macro_area / $dbu / $dbu}] $strip_ceiling]
 
 # Free row area, less the hard blockages that lie on rows
 set row_area 0.0
@@ -318,7 +318,7 @@ report "pair backs" $back_passed [join $back_figures {; }]
 set strip_rows [expr {int(floor($core_height * (1 - $outline_utilization / $strip_ceiling) / $row_dbu))}]
 set band_top [expr {[$core yMin] + $strip_rows * $row_dbu}]
 set remaining_area [expr {double($core_width) * ($core_height - $strip_rows * $row_dbu)}]
-set strip_utilization [expr {($synth_area + $macro_area) / $remaining_area}]
+set strip_utilization [expr {($frozen_area + $macro_area) / $remaining_area}]
 set strip_placed [expr {($cell_area + $macro_area) / $remaining_area}]
 set band_macros {}
 set lowest_macro [$core yMax]
@@ -344,7 +344,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 report "strip band" [expr {$strip_rows > 0 && ![llength $band_macros] && ![llength $band_pins]}] \
-    [format "%d rows (%s um, up to y = %s), revision B at %.4f synthesized and %.4f as placed; %d macros and %d\
+    [format "%d rows (%s um, up to y = %s), revision B at %.4f at freeze and %.4f as placed; %d macros and %d\
     west or east pins in it, lowest macro at y = %s, lowest side pin at y = %s%s" $strip_rows \
     [microns [expr {$strip_rows * $row_dbu}]] [microns $band_top] $strip_utilization $strip_placed \
     [llength $band_macros] [llength $band_pins] [microns $lowest_macro] [microns $lowest_pin] \

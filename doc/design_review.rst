@@ -109,7 +109,10 @@ so, and it is listed in ``tb/pending`` or ``signoff/pending``.
      - high
      - The magnitude \|gx\| + \|gy\| is divided by 8 with rounding before it
        is stored, so it never saturates.
-     - model cases and ``offsets``, ``workload``
+     - model tests ``test_gradient_range_and_step`` and
+       ``test_refinement_follows_high_contrast_box`` (a box of 255 on 0
+       moved in 0.1 pixel steps is found within 0.15 pixel, and the test
+       fails on a saturating model); ``offsets``, ``workload``
    * - 12
      - At an 8-pixel coarse step a thin box outline 4 pixels off a position
        overlaps its template less than at a position 20 pixels away, and the
@@ -117,7 +120,9 @@ so, and it is listed in ``tb/pending`` or ``signoff/pending``.
      - high
      - A stored template is the mark's gradient outline widened by 4 pixels
        on every side; marks are tested at every offset modulo 8.
-     - ``offsets``
+     - ``offsets``; model test ``test_every_offset_modulo_8`` (a 20 x 20 box
+       at all 64 offsets, which fails with an outline template that is not
+       widened)
    * - 13
      - A clean box centred on a pixel gives two equal candidates, and the
        parabola returns exactly half a pixel, which the plan rejected as

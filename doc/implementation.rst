@@ -97,26 +97,27 @@ places is mapped for delay and holds more cells (35,600 with the macros).
 Outline
 -------
 
-The outline is 1.4 times wider than tall, and the core holds the synthesized
-cell area A_cells and the macro area A_macros at 50% utilization. With side
-margins m_x = 10.08 um (21 sites) and m_y = 11.34 um (3 rows), the die height
-h solves::
+The outline is 1.4 times wider than tall, and the core holds the cell area
+A_cells and the macro area A_macros at 50% utilization. With side margins
+m_x = 10.08 um (21 sites) and m_y = 11.34 um (3 rows), the die height h
+solves::
 
     (1.4 h - 2 m_x) (h - 2 m_y) = (A_cells + A_macros) / 0.5
 
 The core height is then rounded to whole 3.78 um rows and the width to whole
-0.48 um sites. Run ``r02`` gives A_cells = 523,612 um2 and A_macros =
-1,081,647 um2, a die of 2146.08 x 1534.68 um and a core of 2125.92 x 1512.00
-um (400 rows) at 49.94%. Scan replacement and placement repair then bring the
-cells to 671,010 um2, or 54.53% of the core. The outline is fixed at RTL
-freeze from the measured area, so that the placed block sits at 50%.
+0.48 um sites. Before RTL freeze A_cells was the synthesized area, which
+scan, repair and the clock trees then grew by more than half (``r16``: 58.2% of the
+core after routing). The outline is now fixed by the area measured at RTL
+freeze in ``r16``: A_cells = 820,374 um2 (``frozen_cell_area`` in
+``flow/aml/setup.tcl``) and A_macros = 1,081,647 um2 give a die of 2333.76 x
+1666.98 um and a core of 2313.60 x 1644.30 um (435 rows) at 50.00%.
 
 Revision B cedes the lowest rows of the core::
 
     strip rows = floor(H (1 - U_A / 0.55) / 3.78)
 
-with H the core height and U_A the utilization of revision A. At U_A =
-0.4994 this is 36 rows (136.08 um). No macro and no west or east pin lies in
+with H the core height and U_A the utilization of revision A. At U_A = 0.50
+this is 39 rows (147.42 um). No macro and no west or east pin lies in
 that band, so revision B keeps every macro and side pin where A has it.
 
 Floorplan
