@@ -23,6 +23,11 @@ synth -top $design -run :coarse
 # Registers named *_replica are copies placed apart on purpose, so opt_merge must not join them
 yosys proc
 setattr -set keep 1 w:*_replica %ci1 t:$*dff* %i
+
+# Register arrays become flip-flops before memory_share and opt_mem_widen can pack their words into wider
+# ones, so every flop keeps the name of its array element.
+memory_collect
+memory_map
 synth -top $design -run coarse:fine
 
 # CELL COUNT BY UNIT
