@@ -67,8 +67,8 @@ module aml (
     logic        grad_done;
     logic        gw_valid;
     logic [9:0]  gw_word;
-    logic [63:0] gw_data;
-    logic [7:0]  gw_mask;
+    logic [31:0] gw_data;
+    logic [1:0]  gw_mask;
 
     aml_pixin u_pixin (
         .clk         (clk),

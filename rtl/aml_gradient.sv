@@ -18,8 +18,8 @@ module aml_gradient (
     output logic        grad_done,
     output logic        gw_valid,
     output logic [9:0]  gw_word,
-    output logic [63:0] gw_data,
-    output logic [7:0]  gw_mask
+    output logic [31:0] gw_data,         // one half word, written to both halves of the store word
+    output logic [1:0]  gw_mask          // half word enables, bit 1 for bytes 7..4
 );
 
     // COLUMN SUMS
@@ -255,16 +255,16 @@ module aml_gradient (
     always_ff @(posedge data_clk) begin
         if (half_write) begin
             gw_word <= {grad_row, half_index[4:1]};
-            gw_data <= {2{f_grad[0], carry[2], carry[1], carry[0]}};
-            gw_mask <= half_index[0] ? 8'hF0 : 8'h0F;
+            gw_data <= {f_grad[0], carry[2], carry[1], carry[0]};
+            gw_mask <= half_index[0] ? 2'b10 : 2'b01;
         end else if (tail_pending) begin
             gw_word <= {tail_row, tail_half[4:1]};
-            gw_data <= {2{8'h00, carry[2], carry[1], carry[0]}};
-            gw_mask <= tail_half[0] ? 8'hF0 : 8'h0F;
+            gw_data <= {8'h00, carry[2], carry[1], carry[0]};
+            gw_mask <= tail_half[0] ? 2'b10 : 2'b01;
         end else begin
             gw_word <= {flush_row, flush_word};
-            gw_data <= 64'd0;
-            gw_mask <= 8'hFF;
+            gw_data <= 32'd0;
+            gw_mask <= 2'b11;
         end
     end
 

@@ -6,8 +6,8 @@ module aml_gstore (
 
     input  logic         gw_valid,
     input  logic [9:0]   gw_word,
-    input  logic [63:0]  gw_data,
-    input  logic [7:0]   gw_mask,
+    input  logic [31:0]  gw_data,
+    input  logic [1:0]   gw_mask,
 
     input  logic [3:0]   f_read,
     input  logic [31:0]  f_address,    // bank b at bits 8b+7..8b
@@ -21,7 +21,7 @@ module aml_gstore (
     // Banks 0 to 3 are store F and banks 4 to 7 store M
     logic [7:0]  request;
     logic [63:0] request_address;
-    logic [7:0]  bank_write;
+    logic [3:0]  bank_write;       // a gradient write goes to the same bank of both stores
     logic [7:0]  bank_read;
     logic [7:0]  bank_read_done;
     logic [7:0]  bank_address [8];
@@ -40,18 +40,18 @@ module aml_gstore (
 
     for (genvar p = 0; p < 4; p++) begin : g_pair
         logic [63:0] data_replica;
-        logic [7:0]  mask_replica;
+        logic [1:0]  mask_replica;
 
         always_ff @(posedge clk) begin
             if (gw_valid) begin
-                data_replica <= gw_data;
+                data_replica <= {2{gw_data}};
                 mask_replica <= gw_mask;
             end
         end
 
         assign pair_data[p] = data_replica;
         for (genvar k = 0; k < 8; k++) begin : g_mask
-            assign pair_mask[p][8 * k +: 8] = {8{mask_replica[k]}};
+            assign pair_mask[p][8 * k +: 8] = {8{mask_replica[k / 4]}};
         end
     end
 
@@ -63,9 +63,11 @@ module aml_gstore (
             bank_read      <= '0;
             bank_read_done <= '0;
         end else begin
+            for (int b = 0; b < 4; b++) begin
+                bank_write[b] <= gw_valid && (gw_word[1:0] == 2'(b));
+            end
             for (int b = 0; b < 8; b++) begin
-                bank_write[b] <= gw_valid && (gw_word[1:0] == 2'(b % 4));
-                bank_read[b]  <= !gw_valid && request[b];
+                bank_read[b] <= !gw_valid && request[b];
             end
             bank_read_done <= bank_read;
         end
@@ -129,8 +131,8 @@ module aml_gstore (
     // BANKS OF STORE M
     aml_sram_256x64 u_bank_m0 (
         .clk  (clk),
-        .men  (bank_write[4] || bank_read[4]),
-        .wen  (bank_write[4]),
+        .men  (bank_write[0] || bank_read[4]),
+        .wen  (bank_write[0]),
         .ren  (bank_read[4]),
         .addr (bank_address[4]),
         .din  (pair_data[2]),
@@ -140,8 +142,8 @@ module aml_gstore (
 
     aml_sram_256x64 u_bank_m1 (
         .clk  (clk),
-        .men  (bank_write[5] || bank_read[5]),
-        .wen  (bank_write[5]),
+        .men  (bank_write[1] || bank_read[5]),
+        .wen  (bank_write[1]),
         .ren  (bank_read[5]),
         .addr (bank_address[5]),
         .din  (pair_data[2]),
@@ -151,8 +153,8 @@ module aml_gstore (
 
     aml_sram_256x64 u_bank_m2 (
         .clk  (clk),
-        .men  (bank_write[6] || bank_read[6]),
-        .wen  (bank_write[6]),
+        .men  (bank_write[2] || bank_read[6]),
+        .wen  (bank_write[2]),
         .ren  (bank_read[6]),
         .addr (bank_address[6]),
         .din  (pair_data[3]),
@@ -162,8 +164,8 @@ module aml_gstore (
 
     aml_sram_256x64 u_bank_m3 (
         .clk  (clk),
-        .men  (bank_write[7] || bank_read[7]),
-        .wen  (bank_write[7]),
+        .men  (bank_write[3] || bank_read[7]),
+        .wen  (bank_write[3]),
         .ren  (bank_read[7]),
         .addr (bank_address[7]),
         .din  (pair_data[3]),

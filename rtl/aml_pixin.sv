@@ -22,8 +22,8 @@ module aml_pixin (
 
     output logic        gw_valid,
     output logic [9:0]  gw_word,
-    output logic [63:0] gw_data,
-    output logic [7:0]  gw_mask
+    output logic [31:0] gw_data,
+    output logic [1:0]  gw_mask
 );
 
     localparam logic [4:0] TRUNCATED = 5'b00001;
@@ -206,6 +206,8 @@ module aml_pixin (
     logic       a_last;
     logic       a_eof;
     logic [31:0] a_data;
+    logic [2:0] read_slot_even;
+    logic [2:0] read_slot_odd;
     logic [7:0] write_addr;
     logic [7:0] read_addr_even;
     logic [7:0] read_addr_odd;
@@ -227,10 +229,14 @@ module aml_pixin (
         a_last         <= line_end;
         a_eof          <= in_eof;
         a_data         <= in_data;
-        write_addr     <= {slot, beat_index[4:0]};
-        read_addr_even <= {line_index[0] ? slot : slot - 3'd1, beat_index[4:0]};
-        read_addr_odd  <= {slot - 3'd1, beat_index[4:0]};
+        read_slot_even <= line_index[0] ? slot : slot - 3'd1;
+        read_slot_odd  <= slot - 3'd1;
     end
+
+    // The write slot and the beat are already held in a_row and a_beat
+    assign write_addr     = {a_row[3:1], a_beat};
+    assign read_addr_even = {read_slot_even, a_beat};
+    assign read_addr_odd  = {read_slot_odd, a_beat};
 
     logic [31:0] even_row;
     logic [31:0] odd_row;
