@@ -91,10 +91,11 @@ module aml_edgefit (
         end
     end
 
+    // Bit 0 of each second moment equals bit 0 of its first moment, so it is not held twice
     logic        s1_valid;
     logic [10:0] s1_sum    [2];
     logic [12:0] s1_first  [2];
-    logic [15:0] s1_second [2];
+    logic [15:1] s1_second [2];
     logic [4:0]  s1_count;
     logic [3:0]  s1_seg;
     logic [4:0]  s1_read;
@@ -112,7 +113,7 @@ module aml_edgefit (
         for (int h = 0; h < 2; h++) begin
             s1_sum[h]    <= half_sum[h];
             s1_first[h]  <= half_first[h];
-            s1_second[h] <= half_second[h];
+            s1_second[h] <= half_second[h][15:1];
         end
         s1_count  <= weighted;
         s1_seg    <= in_seg;
@@ -133,21 +134,25 @@ module aml_edgefit (
     assign high_half   = s1_orient & s1_read[0];
     assign read_sum    = 12'(s1_sum[0]) + 12'(s1_sum[1]);
     assign read_first  = 15'(s1_first[0]) + 15'(s1_first[1]) + 15'({s1_sum[1], 3'b000});
-    assign read_second = 19'(s1_second[0]) + 19'(s1_second[1]) + 19'({s1_first[1], 4'b0000})
-                       + 19'({s1_sum[1], 6'b000000});
+    assign read_second = 19'({s1_second[0], s1_first[0][0]}) + 19'({s1_second[1], s1_first[1][0]})
+                       + 19'({s1_first[1], 4'b0000}) + 19'({s1_sum[1], 6'b000000});
     assign free_first  = high_half ? 17'(read_first) + 17'({read_sum, 4'b0000}) : 17'(read_first);
     assign free_second = high_half ? 22'(read_second) + 22'({read_first, 5'b00000}) + 22'({read_sum, 8'd0})
                                    : 22'(read_second);
 
+    // Bit 0 of the second moment is bit 0 of the first again, and bits 1..0 of a square are 0 and r[0]
     logic        s2_valid;
     logic [11:0] s2_sum;
     logic [16:0] s2_first;
-    logic [21:0] s2_second;
-    logic [9:0]  s2_square;
+    logic [21:1] s2_second;
+    logic [9:2]  s2_square;
     logic [4:0]  s2_count;
     logic [3:0]  s2_seg;
     logic [4:0]  s2_read;
     logic        s2_orient;
+    logic [9:0]  read_square;
+
+    assign read_square = 10'(s1_read) * 10'(s1_read);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -160,8 +165,8 @@ module aml_edgefit (
     always_ff @(posedge scan_clk) begin
         s2_sum    <= read_sum;
         s2_first  <= free_first;
-        s2_second <= free_second;
-        s2_square <= 10'(s1_read) * 10'(s1_read);
+        s2_second <= free_second[21:1];
+        s2_square <= read_square[9:2];
         s2_count  <= s1_count;
         s2_seg    <= s1_seg;
         s2_read   <= s1_read;
@@ -202,7 +207,7 @@ module aml_edgefit (
         term_su  <= s2_orient ? factor_sum[15:0] : s2_first[15:0];
         term_sv  <= s2_orient ? s2_first : factor_sum;
         term_suv <= factor_first;
-        term_svv <= s2_orient ? s2_second : 22'(s2_square) * 22'(s2_sum);
+        term_svv <= s2_orient ? {s2_second, s2_first[0]} : 22'({s2_square, 1'b0, s2_read[0]}) * 22'(s2_sum);
         s3_count <= s2_count;
         s3_seg   <= s2_seg;
         s3_read  <= s2_read;
@@ -386,7 +391,7 @@ module aml_edgefit (
     logic               slope_limit;
     logic signed [9:0]  origin;
     logic [23:0]        base;
-    logic [23:0]        base_held;        // loaded with the segment's operands
+    logic signed [9:0]  origin_held;      // loaded with the segment's operands
 
     assign quotient        = for_position ? shreg : {4'd0, shreg[16:0]};
     assign signed_quotient = {24{negative}} ^ 24'(quotient);
@@ -394,7 +399,7 @@ module aml_edgefit (
     assign slope_limit     = shreg[16:15] != 2'b00 || (shreg[14:0] == 15'h7FFF && round_up);
     assign origin          = entry_orient ? $signed({2'b00, best_y}) + $signed({{2{entry[15]}}, entry[15:8]})
                                           : $signed({2'b00, best_x}) + $signed({{2{entry[7]}}, entry[7:0]});
-    assign base            = {{6{origin[9]}}, origin, 8'd0};
+    assign base            = {{6{origin_held[9]}}, origin_held, 8'd0};
 
     always_ff @(posedge solver_clk) begin
         case (state)
@@ -407,7 +412,7 @@ module aml_edgefit (
                 op_suv <= sram_dout[23:0];
             end
             LOAD: begin
-                base_held <= base;
+                origin_held <= origin;
                 op_s0 <= sram_dout[57:41];
                 op_su <= sram_dout[40:21];
                 op_sv <= sram_dout[20:0];
@@ -467,7 +472,7 @@ module aml_edgefit (
             end
             FINISH: begin
                 if (for_position) begin
-                    position <= base_held + signed_quotient + 24'(quotient_carry);
+                    position <= base + signed_quotient + 24'(quotient_carry);
                 end else begin
                     slope  <= signed_quotient[15:0] + 16'(quotient_carry);
                     no_fit <= slope_limit;
