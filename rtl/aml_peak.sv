@@ -77,14 +77,17 @@ module aml_peak (
 
     // TEMPLATE PEAK
     // Position A of a pass is compared first and position B one cycle later, so the first
-    // maximum in raster order is kept.
+    // maximum in raster order is kept. Template positions are multiples of 8, so only bits 7..3
+    // of a position are held.
+    localparam logic [7:0] FIRST_POSITION = 8'd16;
+
     logic        template_take;
     logic [25:0] template_score;
     logic        template_last;
-    logic [7:0]  position_x;
-    logic [7:0]  position_y;
-    logic [7:0]  peak_x;
-    logic [7:0]  peak_y;
+    logic [7:3]  position_x;
+    logic [7:3]  position_y;
+    logic [7:3]  peak_x;
+    logic [7:3]  peak_y;
     logic [25:0] peak_score;
     logic        grid_load;
 
@@ -103,10 +106,10 @@ module aml_peak (
         end else begin
             grid_load <= template_take && template_last;
             if (start) begin
-                position_x <= 8'd16;
-                position_y <= 8'd16;
-                peak_x     <= 8'd16;
-                peak_y     <= 8'd16;
+                position_x <= FIRST_POSITION[7:3];
+                position_y <= FIRST_POSITION[7:3];
+                peak_x     <= FIRST_POSITION[7:3];
+                peak_y     <= FIRST_POSITION[7:3];
                 peak_score <= '0;
             end else if (template_take) begin
                 if (template_score > peak_score) begin
@@ -114,11 +117,11 @@ module aml_peak (
                     peak_x     <= position_x;
                     peak_y     <= position_y;
                 end
-                if (9'(position_x) + 9'd24 <= 9'(width)) begin
-                    position_x <= position_x + 8'd8;
+                if (9'({position_x, 3'b000}) + 9'd24 <= 9'(width)) begin
+                    position_x <= position_x + 5'd1;
                 end else begin
-                    position_x <= 8'd16;
-                    position_y <= position_y + 8'd8;
+                    position_x <= FIRST_POSITION[7:3];
+                    position_y <= position_y + 5'd1;
                 end
             end
         end
@@ -128,8 +131,8 @@ module aml_peak (
     logic [7:0] clamp_x;
     logic [7:0] clamp_y;
 
-    assign clamp_x = (peak_x < 8'd24) ? 8'd24 : peak_x;
-    assign clamp_y = (peak_y < 8'd24) ? 8'd24 : peak_y;
+    assign clamp_x = ({peak_x, 3'b000} < 8'd24) ? 8'd24 : {peak_x, 3'b000};
+    assign clamp_y = ({peak_y, 3'b000} < 8'd24) ? 8'd24 : {peak_y, 3'b000};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -229,9 +232,9 @@ module aml_peak (
     logic               sum_ready;
     logic               terms_ready;
     logic               axis_y;
-    logic signed [26:0] difference_sides;
+    logic signed [25:0] difference_sides;  // both sides are below 2^25
     logic [25:0]        sum_sides;
-    logic signed [27:0] denominator;
+    logic signed [26:0] denominator;
     logic [25:0]        magnitude;
     logic               negative;
 
@@ -257,13 +260,13 @@ module aml_peak (
             side_high <= y_ready ? take_sum : score_right;
         end
         if (side_ready) begin
-            difference_sides <= 27'(side_high) - 27'(side_low);
+            difference_sides <= 26'(side_high) - 26'(side_low);
             sum_sides        <= 26'(side_high) + 26'(side_low);
         end
         if (sum_ready) begin
-            denominator <= {2'b00, best_score, 1'b0} - 28'(sum_sides);
-            magnitude   <= difference_sides[26] ? 26'(-difference_sides) : 26'(difference_sides);
-            negative    <= difference_sides[26];
+            denominator <= {1'b0, best_score, 1'b0} - 27'(sum_sides);
+            magnitude   <= difference_sides[25] ? 26'(-difference_sides) : 26'(difference_sides);
+            negative    <= difference_sides[25];
         end
     end
 
@@ -285,7 +288,7 @@ module aml_peak (
     logic        result_valid;
     logic        result_ready;
 
-    assign in_range = !denominator[27] && denominator != '0 && 28'(magnitude) <= denominator;
+    assign in_range = !denominator[26] && denominator != '0 && 27'(magnitude) <= denominator;
     assign shifted  = {partial, low_bits[7]};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -364,8 +367,8 @@ module aml_peak (
     assign mark_flags  = {no_ref_y, no_ref_x, best_score < threshold};
     assign mark_mx     = {best_x, 8'd0} - 16'd128 + {{7{mark_ox[8]}}, mark_ox};
     assign mark_my     = {best_y, 8'd0} - 16'd128 + {{7{mark_oy[8]}}, mark_oy};
-    assign mark_px     = peak_x[6:0];
-    assign mark_py     = peak_y[5:0];
+    assign mark_px     = {peak_x[6:3], 3'b000};
+    assign mark_py     = {peak_y[5:3], 3'b000};
     assign mark_cscore = best_score;
     assign mark_tscore = peak_score;
 
