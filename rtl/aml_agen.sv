@@ -138,8 +138,7 @@ module aml_agen (
     logic signed [9:0]  m_column;
     logic               m_enable;
     logic               mirror;
-    logic [1:0]         f_use;
-    logic [1:0]         m_use;
+    logic               half_span;      // F reads bytes 0 to 7 and M bytes 8 to 15
     logic               correlate;
     logic [16:0]        entry;
     logic signed [9:0]  origin_x;
@@ -156,8 +155,7 @@ module aml_agen (
         m_column      = '0;
         m_enable       = 1'b0;
         mirror     = 1'b0;
-        f_use      = USE_ALL;
-        m_use      = USE_ALL;
+        half_span  = 1'b0;
         correlate  = 1'b1;
         read_first = 1'b0;
         group_last = 1'b0;
@@ -169,8 +167,7 @@ module aml_agen (
                 m_row      = 10'(b_y) - 10'sd16 + 10'(count);
                 m_column      = 10'(b_x) - 10'sd24 + 10'({word, 3'b000});
                 m_enable       = b_valid;
-                f_use      = USE_LOW;
-                m_use      = USE_HIGH;
+                half_span  = 1'b1;
                 read_first = (count == 5'd0) && (word == 2'd0);
                 group_last = (count == 5'd31) && (word == 2'd3);
                 read_end   = group_last && !next_a_valid;
@@ -331,9 +328,9 @@ module aml_agen (
     logic signed [9:0]  coordinate_m_column;
     logic               coordinate_m_enable;
     logic               coordinate_mirror;
-    logic [1:0]         coordinate_f_use;
-    logic [1:0]         coordinate_m_use;
-    logic [7:0]         coordinate_tpl_address;
+    logic               coordinate_half_span;
+    logic               coordinate_select;
+    logic [1:0]         coordinate_word;
     logic [3:0]         coordinate_seg;
     logic [4:0]         coordinate_read;
     logic               coordinate_orient;
@@ -367,9 +364,9 @@ module aml_agen (
         coordinate_m_column       <= m_column;
         coordinate_m_enable        <= m_enable;
         coordinate_mirror      <= mirror;
-        coordinate_f_use       <= f_use;
-        coordinate_m_use       <= m_use;
-        coordinate_tpl_address <= {template_select, count, word};
+        coordinate_half_span   <= half_span;
+        coordinate_select      <= template_select;
+        coordinate_word        <= word;
         coordinate_seg         <= segment;
         coordinate_read        <= count;
         coordinate_orient      <= entry[16];
@@ -448,10 +445,10 @@ module aml_agen (
     store_request_t f_request;
     store_request_t m_request;
 
-    assign f_request = store_request(coordinate_f_row, coordinate_f_column, coordinate_valid, coordinate_f_use, 1'b0,
-                                     width, height);
+    assign f_request = store_request(coordinate_f_row, coordinate_f_column, coordinate_valid,
+                                     coordinate_half_span ? USE_LOW : USE_ALL, 1'b0, width, height);
     assign m_request = store_request(coordinate_m_row, coordinate_m_column, coordinate_valid && coordinate_m_enable,
-                                     coordinate_m_use, coordinate_mirror, width, height);
+                                     coordinate_half_span ? USE_HIGH : USE_ALL, coordinate_mirror, width, height);
 
     // REQUEST REGISTER AND DELAYS TO THE BANK OUTPUT STAGE
     localparam int NETWORK_WIDTH = 5 + 16 + 5 + 1 + 16;
@@ -460,7 +457,12 @@ module aml_agen (
 
     logic [NETWORK_WIDTH-1:0] network [4];
     logic [TAG_WIDTH-1:0]     lane_tag [4];
-    logic [SCAN_WIDTH-1:0]    scan_tag [4];
+    logic [SCAN_WIDTH-1:0]    scan_tag [3];
+    logic                     request_select;
+    logic [1:0]               request_word;
+    logic [3:0]               request_seg;
+    logic [4:0]               request_read;
+    logic                     request_orient;
     logic [TAG_WIDTH-1:0]     coordinate_tag;
 
     assign coordinate_tag = {coordinate_step, coordinate_pair, coordinate_end, coordinate_last, coordinate_first,
@@ -491,14 +493,27 @@ module aml_agen (
     always_ff @(posedge pipe_clk) begin
         f_address   <= f_request.address;
         m_address   <= m_request.address;
-        tpl_address <= coordinate_tpl_address;
         network[0]  <= {f_request.rotate, f_request.keep, m_request.rotate, coordinate_mirror, m_request.keep};
-        scan_tag[0] <= {coordinate_seg, coordinate_read, coordinate_orient};
         for (int s = 1; s < 4; s++) begin
-            network[s]  <= network[s - 1];
+            network[s] <= network[s - 1];
+        end
+    end
+
+    // TEMPLATE ADDRESS AND SCAN TAG DELAYS
+    // The template address and the scan tag share the read index of the request stage.
+    always_ff @(posedge pipe_clk) begin
+        request_select <= coordinate_select;
+        request_word   <= coordinate_word;
+        request_seg    <= coordinate_seg;
+        request_read   <= coordinate_read;
+        request_orient <= coordinate_orient;
+        scan_tag[0]    <= {request_seg, request_read, request_orient};
+        for (int s = 1; s < 3; s++) begin
             scan_tag[s] <= scan_tag[s - 1];
         end
     end
+
+    assign tpl_address = {request_select, request_read, request_word};
 
     assign f_keep   = network[3][37:22];
     assign m_mirror = network[3][16];
@@ -538,7 +553,7 @@ module aml_agen (
 
     always_ff @(posedge clk) begin
         if (scan_tag_valid) begin
-            {scan_seg, scan_read, scan_orient} <= scan_tag[3];
+            {scan_seg, scan_read, scan_orient} <= scan_tag[2];
         end
     end
 
