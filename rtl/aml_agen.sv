@@ -53,6 +53,8 @@ module aml_agen (
     localparam logic [1:0] STEP_REFINE    = 2'd2;
     localparam logic [1:0] STEP_SCAN      = 2'd3;
 
+    localparam logic [7:0] FIRST_POSITION = 8'd16;
+
     localparam logic [1:0] USE_ALL  = 2'd0;
     localparam logic [1:0] USE_LOW  = 2'd1;   // bytes 0 to 7
     localparam logic [1:0] USE_HIGH = 2'd2;   // bytes 8 to 15
@@ -63,7 +65,7 @@ module aml_agen (
         if (9'(x) + 9'd24 <= 9'(frame_width)) begin
             return {x + 8'd8, y};
         end
-        return {8'd16, y + 8'd8};
+        return {FIRST_POSITION, y + 8'd8};
     endfunction
 
     // SEGMENT ENABLES
@@ -85,10 +87,10 @@ module aml_agen (
     logic [1:0]  kind;
     logic [4:0]  count;          // template row j, candidate row index or scan read
     logic [1:0]  word;
-    logic [7:0]  a_x;
-    logic [7:0]  a_y;
-    logic [7:0]  b_x;
-    logic [7:0]  b_y;
+    logic [7:3]  a_x;            // template positions are multiples of 8
+    logic [7:3]  a_y;
+    logic [7:3]  b_x;
+    logic [7:3]  b_y;
     logic        b_valid;
     logic [7:0]  centre_x;
     logic [7:0]  centre_y;
@@ -122,8 +124,8 @@ module aml_agen (
     logic        next_a_valid;
     logic        next_b_valid;
 
-    assign first_b      = next_position(8'd16, 8'd16, width);
-    assign next_a       = next_position(b_x, b_y, width);
+    assign first_b      = next_position(FIRST_POSITION, FIRST_POSITION, width);
+    assign next_a       = next_position({b_x, 3'b000}, {b_y, 3'b000}, width);
     assign next_b       = next_position(next_a[15:8], next_a[7:0], width);
     assign next_a_valid = 9'(next_a[7:0]) + 9'd16 <= 9'(height);
     assign next_b_valid = 9'(next_b[7:0]) + 9'd16 <= 9'(height);
@@ -162,10 +164,10 @@ module aml_agen (
         read_end   = 1'b0;
         case (kind)
             STEP_TEMPLATE: begin
-                f_row      = 10'(a_y) - 10'sd16 + 10'(count);
-                f_column      = 10'(a_x) - 10'sd16 + 10'({word, 3'b000});
-                m_row      = 10'(b_y) - 10'sd16 + 10'(count);
-                m_column      = 10'(b_x) - 10'sd24 + 10'({word, 3'b000});
+                f_row      = 10'({a_y, 3'b000}) - 10'sd16 + 10'(count);
+                f_column      = 10'({a_x, 3'b000}) - 10'sd16 + 10'({word, 3'b000});
+                m_row      = 10'({b_y, 3'b000}) - 10'sd16 + 10'(count);
+                m_column      = 10'({b_x, 3'b000}) - 10'sd24 + 10'({word, 3'b000});
                 m_enable       = b_valid;
                 half_span  = 1'b1;
                 read_first = (count == 5'd0) && (word == 2'd0);
@@ -228,10 +230,10 @@ module aml_agen (
                 case (step)
                     STEP_TEMPLATE: begin
                         active  <= 1'b1;
-                        a_x     <= 8'd16;
-                        a_y     <= 8'd16;
-                        b_x     <= first_b[15:8];
-                        b_y     <= first_b[7:0];
+                        a_x     <= FIRST_POSITION[7:3];
+                        a_y     <= FIRST_POSITION[7:3];
+                        b_x     <= first_b[15:11];
+                        b_y     <= first_b[7:3];
                         b_valid <= 9'(first_b[7:0]) + 9'd16 <= 9'(height);
                     end
                     STEP_CANDIDATE: begin
@@ -260,10 +262,10 @@ module aml_agen (
                         count <= count + 5'd1;
                     end
                     if (group_last) begin
-                        a_x     <= next_a[15:8];
-                        a_y     <= next_a[7:0];
-                        b_x     <= next_b[15:8];
-                        b_y     <= next_b[7:0];
+                        a_x     <= next_a[15:11];
+                        a_y     <= next_a[7:3];
+                        b_x     <= next_b[15:11];
+                        b_y     <= next_b[7:3];
                         b_valid <= next_b_valid;
                     end
                 end else begin
