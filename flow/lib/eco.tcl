@@ -108,11 +108,29 @@ proc buffer_macro_pins {} {
     utl::info FLW 83 "[dict size $pins] macro pins buffered"
 }
 
+# A round can leave timing worse than the one before it, since the nets it routes again take new
+# paths. Each round's database is kept, and the best one, judged by its slack misses first and its
+# slew or load violations second, becomes the result.
+proc round_score {setup hold electrical} {
+    return [list [expr {min($setup, 0.0) + min($hold, 0.0)}] [expr {-$electrical}]]
+}
+
+proc better {first second} {
+    lassign $first timing_first electrical_first
+    lassign $second timing_second electrical_second
+    if {abs($timing_first - $timing_second) > 1e-4} {
+        return [expr {$timing_first > $timing_second}]
+    }
+    return [expr {$electrical_first > $electrical_second}]
+}
+
 read_routed_parasitics
 lassign [worst_slacks] setup hold
 set electrical [electrical_violations]
 utl::info FLW 80 [format "routed: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew or load violations" \
     $setup $hold $electrical]
+set best_round 0
+set best_score [round_score $setup $hold $electrical]
 set rounds 0
 while {$rounds < $eco_rounds && ($setup < 0 || $hold < 0 || $electrical > 0)} {
     incr rounds
@@ -173,6 +191,14 @@ while {$rounds < $eco_rounds && ($setup < 0 || $hold < 0 || $electrical > 0)} {
     set electrical [electrical_violations]
     utl::info FLW 80 [format "after ECO round %d: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew or load violations" \
         $rounds $setup $hold $electrical]
+    set score [round_score $setup $hold $electrical]
+    if {[better $score $best_score]} {
+        set best_round $rounds
+        set best_score $score
+    }
+    if {$rounds < $eco_rounds} {
+        write_db $build/5_2_eco_round$rounds.odb
+    }
 }
 if {!$rounds} {
     utl::info FLW 82 "no timing ECO needed"
@@ -181,3 +207,14 @@ check_antennas -report_file $build/reports/eco_antennas.rpt
 check_placement -verbose
 check_supplies
 write_db $build/5_2_eco.odb
+if {$best_round != $rounds} {
+    if {$best_round == 0} {
+        file copy -force $build/5_route.odb $build/5_2_eco.odb
+    } else {
+        file copy -force $build/5_2_eco_round$best_round.odb $build/5_2_eco.odb
+    }
+    utl::info FLW 84 "the database of round $best_round is kept, since later rounds left it worse"
+}
+foreach round_file [glob -nocomplain $build/5_2_eco_round*.odb] {
+    file delete $round_file
+}
