@@ -165,3 +165,12 @@ markers. Cell area is without fill.
      - 0
      - 820,374
      - ``r15_r16_signoff.rst``
+   * - r17
+     - sign-off
+     - +0.014 (sign-off)
+     - 0 (sign-off)
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - 754,395
+     - ``r17_gated_trees.rst``
