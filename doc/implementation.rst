@@ -209,20 +209,28 @@ of the die, and a large gate is split into copies by location within its
 group. The SRAM clock pins leave the tree while it is built and then hang on
 a buffer of their own, fed from the tree net whose arrival puts the pin
 about 0.5 ns ahead of the mean register arrival, by a route that passes no
-macro. The tree builder lays an H-tree over each gated net, and in the bands
-between the SRAMs its branch buffers often land across a macro, so every tree
-buffer that lies more than 20 um from the centre of its loads is moved there
-when that centre is clear of the macros. The SDC is read again with the tree
-built, so the port budgets count
-from the new mean arrival, and setup and hold are repaired with the slow and
-fast corners loaded, hold with a 50 ps margin.
+macro.
 
-In ``r16`` the extracted routed wires put the ``clk`` registers between
-2.586 and 3.233 ns at the slow corner (mean 2.878 ns), over the 3.0 ns
-limit, and the ``pclk`` registers between 0.731 and 0.757 ns. The latest
-``clk`` registers sit behind clock gates in the bank channels, and the tree
-builder pads every other branch to match them. Global routing estimates
-these arrivals 0.3 to 0.7 ns later than extraction does.
+Each clock gate gets a short subtree of its own before the tree builder
+runs: a buffer beside the gate, a level of branch buffers where it has more
+than 8 leaves, and a leaf buffer for every 8 registers. The registers are
+grouped by halving them along the longer side of their spread. The tree
+builder then builds only the ungated nets, with the gates as sinks. Its own
+subtrees under the gates were binary H-trees, five levels for 64
+registers, and it padded every other branch to match them, which put the
+latest register at 3.233 ns in ``r16``. In the bands between the SRAMs its
+branch buffers often land across a macro, so every tree buffer that lies
+more than 20 um from the centre of its loads is moved there when that centre
+is clear of the macros. The SDC is read again with the tree built, so the
+port budgets count from the new mean arrival, and setup and hold are
+repaired with the slow and fast corners loaded, hold with a 50 ps margin.
+
+In ``r17`` the routed wires, extracted and read with the slow corner's
+capacitance scale, put the ``clk`` registers between 1.294 and 2.358 ns
+(mean 1.980 ns) and the ``pclk`` registers between 0.734 and 0.775 ns. The
+gated registers arrive up to about 1 ns before the ungated ones, and hold
+repair absorbs that skew. Global routing estimates these arrivals about
+0.6 ns later than extraction does.
 
 Routing
 -------
@@ -237,10 +245,14 @@ The ECO stage (``flow/lib/eco.tcl``) then reads the routed wires extracted
 in a session of its own, because extraction drops the router's patches from
 the database it works on. While setup, hold, slew or load limits fail, up to
 three rounds each take out the fill, buffer every SRAM pin that is within a
-fifth of its slew or load limit, repair design rules, setup (with 0.15 ns in
-hand, since sign-off extracts the slow corner with 1.12 times the nominal
-capacitance) and hold, legalize, destroy the wires of every net whose cells
-or pins changed, and route those nets again with the same antenna repair.
+fifth of its slew or load limit, repair design rules, setup (0.05 ns in
+hand) and hold, legalize, destroy the wires of every net whose cells or pins
+changed, and route those nets again with the same antenna repair. The ECO
+and the final reports read each corner with sign-off's capacitance scale
+(1.12 at the slow corner, 0.88 at the fast one). A round can leave timing
+worse, since the nets it routes again take new paths, so each round's
+database is kept and the best one, by slack misses first and slew or load
+violations second, becomes the result.
 
 Constraints
 -----------
