@@ -108,6 +108,44 @@ proc buffer_macro_pins {} {
     utl::info FLW 83 "[dict size $pins] macro pins buffered"
 }
 
+# PORT REGISTER CLOCKS
+# The receiver and the sink are balanced to the mean clk arrival, so the registers behind the pixel
+# inputs and ahead of the result outputs must arrive near it. The gated subtrees make some of them
+# early, and each leaf net's early port registers get one buffer in their clock pins.
+set port_clock_advance 0.20                  ;# ns before the mean arrival
+set port_clock_buffer  sg13g2_buf_2
+
+proc early_port_registers {} {
+    lassign [spread [lindex [register_clock_arrivals clk] 0]] low mean high
+    set pins {}
+    foreach path_end [find_timing_paths -from [get_ports pix_*] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $path_end endpoint]] -filter "is_clock == 1"] {
+            dict set pins [get_full_name $pin] $pin
+        }
+    }
+    foreach path_end [find_timing_paths -to [get_ports res_*] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $path_end startpoint]] -filter "is_clock == 1"] {
+            dict set pins [get_full_name $pin] $pin
+        }
+    }
+    set early {}
+    dict for {name pin} $pins {
+        if {[get_property $pin arrival_max_rise] < $mean - $::port_clock_advance} {
+            dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    return $early
+}
+
+proc buffer_port_clocks {early} {
+    dict for {net pins} $early {
+        insert_buffer -buffer_cell $::port_clock_buffer -load_pins $pins -buffer_name port_clock_buffer
+    }
+    utl::info FLW 85 "[llength [concat {*}[dict values $early]]] port registers on [dict size $early] clock nets delayed"
+}
+
 # A round can leave timing worse than the one before it, since the nets it routes again take new
 # paths. Each round's database is kept, and the best one, judged by its slack misses first and its
 # slew or load violations second, becomes the result.
@@ -129,15 +167,23 @@ lassign [worst_slacks] setup hold
 set electrical [electrical_violations]
 utl::info FLW 80 [format "routed: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew or load violations" \
     $setup $hold $electrical]
+set early_ports [early_port_registers]
 set best_round 0
 set best_score [round_score $setup $hold $electrical]
+if {[dict size $early_ports]} {
+    # The routed database lacks the port clock buffers, so it cannot be the result
+    set best_score {-Inf 0}
+}
 set rounds 0
-while {$rounds < $eco_rounds && ($setup < 0 || $hold < 0 || $electrical > 0)} {
+while {$rounds < $eco_rounds && ($setup < 0 || $hold < 0 || $electrical > 0 || ($rounds == 0 && [dict size $early_ports]))} {
     incr rounds
     set before [cell_states]
     set before_pins [net_pins]
     remove_fillers
     global_route -start_incremental
+    if {$rounds == 1 && [dict size $early_ports]} {
+        buffer_port_clocks $early_ports
+    }
     buffer_macro_pins
     repair_design
     repair_timing -setup -setup_margin $setup_margin -verbose
