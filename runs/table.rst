@@ -174,3 +174,21 @@ markers. Cell area is without fill.
      - 0
      - 754,395
      - ``r17_gated_trees.rst``
+   * - r18
+     - sign-off
+     - +0.138 (sign-off)
+     - 0 (sign-off)
+     - +0.059 (sign-off)
+     - 0
+     - 0
+     - 746,054
+     - ``r18_r19_signoff.rst``
+   * - r19
+     - sign-off
+     - +0.143 (sign-off)
+     - 0 (sign-off)
+     - +0.059 (sign-off)
+     - 0
+     - 0
+     - 746,203
+     - ``r18_r19_signoff.rst``
