@@ -49,9 +49,9 @@ so, and it is listed in ``tb/pending`` or ``signoff/pending``.
      - high
      - Strip of floor(H (1 - U_A / 0.55) / 3.78) rows from the measured
        utilization U_A, no macro and no west or east pin in it.
-     - floorplan check on revision A (band of 36 rows empty in ``r14``);
-       the routed block fills 58.2% of the core in ``r16``, over the 55% ceiling, until
-       the flow adopts the frozen outline; revision B is not built yet
+     - floorplan check on revision A (band of 39 rows empty on the frozen
+       outline, 48.0% of the core filled after routing in ``r19``);
+       revision B is not built yet
    * - 5
      - With ``pix_eof`` lost, the next ``pix_sof`` was taken as a frame
        arriving while busy and dropped, and so was every later frame.
@@ -99,8 +99,8 @@ so, and it is listed in ``tb/pending`` or ``signoff/pending``.
      - About 400 delay cells budgeted at the SRAM inputs; the early tap
        stays for the read path.
      - sign-off hold over all endpoints, the SRAM inputs included: +0.049
-       ns at fast and +0.199 ns at slow in ``r14``, +0.041 and +0.180 ns in
-       ``r16``
+       ns at fast and +0.199 ns at slow in ``r14``, +0.059 and +0.137 ns in
+       ``r19``
    * - 11
      - Saturating the Sobel magnitude to 8 bits stores 255 for every
        gradient across an edge of more than 64 levels, so a box moved by 0.4
