@@ -225,12 +225,15 @@ is clear of the macros. The SDC is read again with the tree built, so the
 port budgets count from the new mean arrival, and setup and hold are
 repaired with the slow and fast corners loaded, hold with a 50 ps margin.
 
-In ``r17`` the routed wires, extracted and read with the slow corner's
-capacitance scale, put the ``clk`` registers between 1.294 and 2.358 ns
-(mean 1.980 ns) and the ``pclk`` registers between 0.734 and 0.775 ns. The
+In ``r19`` the routed wires, extracted and read with the slow corner's
+capacitance scale, put the ``clk`` registers between 1.315 and 2.372 ns
+(mean 1.996 ns) and the ``pclk`` registers between 0.834 and 0.861 ns. The
 gated registers arrive up to about 1 ns before the ungated ones, and hold
-repair absorbs that skew. Global routing estimates these arrivals about
-0.6 ns later than extraction does.
+repair absorbs that skew. The receiver and the sink are balanced to the
+mean arrival, so the ECO gives each leaf net whose port registers arrive
+more than 0.2 ns before it a buffer in their clock pins (two registers in
+``r19``, which then lie within 0.25 ns of the mean). Global routing
+estimates these arrivals about 0.6 ns later than extraction does.
 
 Routing
 -------
