@@ -91,6 +91,12 @@ Sign-off with ``--record``::
 ``lock`` is not applicable in a clone, which has no locked limits beside it;
 the limits file in the repository is the locked one.
 
+The worst paths in ``func``: setup at the slow corner from the template SRAM
+(``u_template.u_tpl_sram.u_macro``) to ``taps[58]``, +0.143 ns, which is the
+SRAM read path the plan expected to bind; hold at the fast corner from
+``u_gstore.g_pair[3].data_replica[23]`` into bank ``m2``'s data input,
++0.059 ns.
+
 Own checks on ``r19``::
 
     PASS  clk insertion             1.315 to 2.372 ns, mean 1.996 ns, at most 3.0 ns
