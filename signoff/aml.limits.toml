@@ -80,3 +80,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_mark_cycles"
 max = 26000
+
+[[goal]]
+figure = "die_area_um2"
+max = 3890332

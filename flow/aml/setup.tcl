@@ -56,3 +56,19 @@ set sync_first_stage  {*_sync*.stage1$*}     ;# never the last flop of a chain
 set fast_corner      fast_1p32V_m40C
 set sram_fast_corner fast_1p32V_m55C
 set extraction_scale {slow 1.12 fast 0.88}   ;# capacitance of the max-RC and min-RC extraction corners
+# The flow repairs with the kit's cell Liberty (revision 0.1.4). Sign-off times with the flow
+# platform's copy (revision 0.1.3), which reads about 0.23 ns faster on the slowest paths at the slow
+# corner, so the final reports time the layout with both.
+set cell_libraries [dict create kit $cell_dir/lib platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib]
+set scene_corners       {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set scene_macro_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+# ROUTING
+# Capacity that global routing leaves to the detailed router. The channel mouths are short of
+# horizontal tracks once the tree is in, so Metal3 and Metal5 keep less in reserve.
+set layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.2 Metal4 0.3 Metal5 0.2}
+set antenna_diode     sg13g2_antennanp
+set antenna_margin    10                     ;# percent below the LEF's ratio
+set antenna_rounds    3
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules         $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

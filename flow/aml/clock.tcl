@@ -1,0 +1,33 @@
+# TREE
+# Liberty's fanout limit of 8 binds the tree too. Leaf clusters hold 8 sinks at most, and a buffer at
+# every branch point keeps short subtrees from hanging all their leaves on one driver.
+set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer     sg13g2_buf_16
+set clock_tree_buffer     sg13g2_buf_16
+set clock_sink_buffer     sg13g2_buf_8
+set clock_cluster_size    8
+set clock_buffer_distance 300                ;# um
+set clock_branch_distance 20                 ;# um
+set clock_tree_options    {}                 ;# further clock_tree_synthesis options
+set clock_recentre_distance 20               ;# um, a tree buffer further from the centre of its loads moves
+set max_insertion_delay   3.0                ;# ns, slow corner
+
+# GATE SUBTREES
+set clock_gate_clusters   {4 300}            ;# clock gates on the tree, by number and diameter in um
+set clock_gate_sinks      100                ;# a gate with more sinks is cloned by location
+set clock_gate_trees      1                  ;# own short subtree under each clock gate
+set clock_gate_cell       sg13g2_slgcp_1
+
+# BALANCE
+set clock_balance_window  0                  ;# ns below the latest register arrival, 0 leaves the tree as built
+set clock_balance_step    0.12               ;# ns, about one balance buffer at the slow corner
+set clock_balance_rounds  8
+set clock_balance_buffer  sg13g2_buf_4
+
+# MACRO TAPS
+set macro_clock_advance   0.50               ;# ns ahead of the mean register arrival, slow corner
+set macro_clock_buffer    sg13g2_buf_8
+set macro_tap_radius      700                ;# um from a macro clock buffer to its tap
+
+# REPAIR AFTER THE TREE
+set hold_margin           0.05               ;# ns
