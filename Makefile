@@ -8,12 +8,14 @@ KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 SIGNOFF  ?= signoff
 CONFIG   := signoff/$(BLOCK).toml
 
+DESIGN    := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['top'])")
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SETUP     := flow/$(BLOCK)/setup.tcl
-BACKEND   := flow/$(BLOCK)/backend.tcl
+CLOCK     := flow/$(BLOCK)/clock.tcl
+ECO       := flow/$(BLOCK)/eco.tcl
+MODES     := func shift
+MODE_SDCS := $(foreach mode,$(MODES),sdc/$(DESIGN)_$(mode).sdc)
 FLOW_ENV  := env BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) THREADS=$(THREADS) TMPDIR=$${TMPDIR:-/tmp}
-# Back-end stages also read the tree and routing settings
-BACK_ENV  := $(FLOW_ENV) BACKEND=$(BACKEND)
 STAGE     := flow/lib/stage.sh
 OPENROAD  := openroad -exit -no_init -threads $(THREADS)
 
@@ -29,16 +31,16 @@ synth:
 # FLOORPLAN, SCAN REPLACEMENT AND POWER GRID
 floorplan: synth
 	$(STAGE) floorplan $(BUILD)/2_floorplan.odb -- $(BUILD)/1_synth.v flow/lib/common.tcl flow/lib/floorplan.tcl \
-	    $(SETUP) flow/$(BLOCK)/floorplan.tcl sdc/$(BLOCK)_func.sdc -- $(FLOW_ENV) $(OPENROAD) flow/lib/floorplan.tcl
+	    $(SETUP) flow/$(BLOCK)/floorplan.tcl sdc/$(DESIGN)_func.sdc -- $(FLOW_ENV) $(OPENROAD) flow/lib/floorplan.tcl
 
 # PLACEMENT
 global_place: floorplan
 	$(STAGE) global_place $(BUILD)/3_1_global_place.odb -- $(BUILD)/2_floorplan.odb flow/lib/common.tcl \
-	    flow/lib/global_place.tcl $(SETUP) sdc/$(BLOCK)_func.sdc -- $(FLOW_ENV) $(OPENROAD) flow/lib/global_place.tcl
+	    flow/lib/global_place.tcl $(SETUP) sdc/$(DESIGN)_func.sdc -- $(FLOW_ENV) $(OPENROAD) flow/lib/global_place.tcl
 
 place: global_place
 	$(STAGE) detail_place $(BUILD)/3_place.odb -- $(BUILD)/3_1_global_place.odb flow/lib/common.tcl \
-	    flow/lib/detail_place.tcl flow/lib/report.tcl $(SETUP) sdc/$(BLOCK)_func.sdc -- \
+	    flow/lib/detail_place.tcl flow/lib/report.tcl $(SETUP) sdc/$(DESIGN)_func.sdc -- \
 	    $(FLOW_ENV) $(OPENROAD) flow/lib/detail_place.tcl
 
 picture: place

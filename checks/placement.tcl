@@ -57,7 +57,6 @@ foreach variable {BLOCK BUILD_DIR ODB} {
 }
 set design_name $::env(BLOCK)
 set setup_file [expr {[info exists ::env(SETUP)] ? $::env(SETUP) : "flow/$design_name/setup.tcl"}]
-set backend_file [expr {[info exists ::env(BACKEND)] ? $::env(BACKEND) : "flow/$design_name/backend.tcl"}]
 set limits_file [expr {[info exists ::env(LIMITS)] ? $::env(LIMITS) : "signoff/$design_name.limits.toml"}]
 set netlist_file $::env(BUILD_DIR)/1_synth.v
 if {[info exists ::env(THREADS)]} {
@@ -66,9 +65,6 @@ if {[info exists ::env(THREADS)]} {
 
 if {[catch {source $setup_file} message]} {
     unreadable $setup_file $message
-}
-if {[catch {source $backend_file} message]} {
-    unreadable $backend_file $message
 }
 foreach setting {core_utilization frozen_cell_area aspect_ratio place_density scan_chains signal_layers cell_lib sram_dir
     sram_corner macros flow_sdc fill_cells} {

@@ -1,38 +1,45 @@
 # Back-end stages, from the placed database to the GDS. Each reads the database of the stage before it.
 
-.PHONY: scan cts global_route detail_route eco final gds route_picture signoff own_checks check_final check_clock
+.PHONY: scan cts global_route detail_route eco final final_timing gds route_picture signoff own_checks check_final check_clock
 
 # SCAN STITCHING
 scan: place
 	$(STAGE) scan $(BUILD)/3_scan.odb -- $(BUILD)/3_place.odb flow/lib/common.tcl flow/lib/scan.tcl \
-	    flow/lib/report.tcl $(SETUP) sdc/$(BLOCK)_func.sdc -- $(FLOW_ENV) $(OPENROAD) flow/lib/scan.tcl
+	    flow/lib/report.tcl $(SETUP) sdc/$(DESIGN)_func.sdc -- $(FLOW_ENV) $(OPENROAD) flow/lib/scan.tcl
 
 # CLOCK TREE
 cts: scan
 	$(STAGE) cts $(BUILD)/4_cts.odb -- $(BUILD)/3_scan.odb flow/lib/common.tcl flow/lib/corners.tcl \
-	    flow/lib/cts.tcl $(BACKEND) flow/lib/report.tcl $(SETUP) sdc/$(BLOCK)_func.sdc -- \
-	    $(BACK_ENV) $(OPENROAD) flow/lib/cts.tcl
+	    flow/lib/cts.tcl $(CLOCK) flow/lib/report.tcl $(SETUP) sdc/$(DESIGN)_func.sdc -- \
+	    $(FLOW_ENV) $(OPENROAD) flow/lib/cts.tcl
 
 # ROUTING
 global_route: cts
 	$(STAGE) global_route $(BUILD)/5_1_global_route.odb -- $(BUILD)/4_cts.odb flow/lib/common.tcl \
-	    flow/lib/corners.tcl flow/lib/global_route.tcl $(BACKEND) flow/lib/report.tcl $(SETUP) sdc/$(BLOCK)_func.sdc -- \
-	    $(BACK_ENV) $(OPENROAD) flow/lib/global_route.tcl
+	    flow/lib/corners.tcl flow/lib/global_route.tcl flow/lib/report.tcl $(SETUP) sdc/$(DESIGN)_func.sdc -- \
+	    $(FLOW_ENV) $(OPENROAD) flow/lib/global_route.tcl
 
 detail_route: global_route
 	$(STAGE) detail_route $(BUILD)/5_route.odb -- $(BUILD)/5_1_global_route.odb flow/lib/common.tcl \
-	    flow/lib/detail_route.tcl $(BACKEND) $(SETUP) -- $(BACK_ENV) $(OPENROAD) flow/lib/detail_route.tcl
+	    flow/lib/detail_route.tcl $(SETUP) -- $(FLOW_ENV) $(OPENROAD) flow/lib/detail_route.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
 eco: detail_route
 	$(STAGE) eco $(BUILD)/5_2_eco.odb -- $(BUILD)/5_route.odb flow/lib/common.tcl flow/lib/corners.tcl \
-	    flow/lib/eco.tcl $(BACKEND) $(SETUP) sdc/$(BLOCK)_func.sdc -- $(BACK_ENV) $(OPENROAD) flow/lib/eco.tcl
+	    flow/lib/eco.tcl $(ECO) $(SETUP) sdc/$(DESIGN)_func.sdc -- $(FLOW_ENV) $(OPENROAD) flow/lib/eco.tcl
 
 # FINAL DATABASE AND REPORTS
 final: eco
 	$(STAGE) final $(BUILD)/6_final.odb -- $(BUILD)/5_2_eco.odb flow/lib/common.tcl flow/lib/corners.tcl \
-	    flow/lib/final.tcl $(BACKEND) flow/lib/report.tcl $(SETUP) sdc/$(BLOCK)_func.sdc -- \
-	    $(BACK_ENV) $(OPENROAD) flow/lib/final.tcl
+	    flow/lib/final.tcl flow/lib/report.tcl $(SETUP) sdc/$(DESIGN)_func.sdc -- \
+	    $(FLOW_ENV) $(OPENROAD) flow/lib/final.tcl
+
+# FINAL TIMING BY MODE AND CORNER
+# One session for each mode and corner, with the mode's SDC read after the extracted wires
+final_timing: final
+	$(STAGE) final_timing $(BUILD)/reports/final_corners.txt -- $(BUILD)/6_final.odb $(BUILD)/6_final.spef \
+	    flow/lib/timing_report.tcl $(SETUP) $(MODE_SDCS) -- \
+	    $(FLOW_ENV) MODES="$(MODES)" SCENES="slow typ fast" flow/lib/timing_reports.sh $(BUILD)/reports/final_corners.txt
 
 gds: final
 	$(STAGE) gds $(BUILD)/6_final.gds -- $(BUILD)/6_final.def flow/lib/gds.py -- \
@@ -59,7 +66,7 @@ signoff: gds
 own_checks: check_final check_clock scan_shift reset_x
 
 check_final: final
-	$(BACK_ENV) ODB=$(BUILD)/6_final.odb $(OPENROAD) checks/placement.tcl
+	$(FLOW_ENV) ODB=$(BUILD)/6_final.odb $(OPENROAD) checks/placement.tcl
 
 check_clock: final
-	$(BACK_ENV) ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final_slow.spef $(OPENROAD) checks/clock_tree.tcl
+	$(FLOW_ENV) ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final_slow.spef $(OPENROAD) checks/clock_tree.tcl

@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-source $::env(BACKEND)
+source flow/$::env(BLOCK)/clock.tcl
 source flow/lib/corners.tcl
 read_db $build/3_scan.odb
 read_flow_sdc
@@ -463,6 +463,87 @@ for {set round 0} {$round < 20} {incr round} {
     }
 }
 utl::info FLW 69 "$trimmed padding buffers taken out"
+
+# CLOCK BALANCE
+# Subtrees whose registers all arrive earlier than the latest register by more than the balance
+# window get a buffer at their top, so hold repair has less skew to absorb. Starting from the port,
+# the highest such subtree takes the buffer, and no register is pushed past the latest arrival.
+proc tree_loads {net} {
+    set outputs {}
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $::clock_gate_cell || [string match sg13g2_buf_* $master]} {
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend outputs [$output getNet]
+            }
+        }
+    }
+    return $outputs
+}
+
+proc balance_buffer {net} {
+    set name "clock_balance_$::balance_index"
+    incr ::balance_index
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    lassign [$driver getAvgXY] found x y
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::clock_balance_buffer] $name]
+    set output [odb::dbNet_create $::block "${name}_net"]
+    $output setSigType CLOCK
+    foreach iterm [input_loads $net] {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+}
+
+set balance_index 0
+if {$clock_balance_window > 0} {
+    set root [[$block findBTerm clk] getNet]
+    for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+        estimate_parasitics -placement
+        set arrivals {}
+        foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+            dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set floor [expr {$latest - $clock_balance_window}]
+        set inserted 0
+        set nets [tree_loads $root]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            set times [lmap pin [branch_registers $net] {
+                expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : [continue]}
+            }]
+            if {![llength $times]} {
+                continue
+            }
+            set early [tcl::mathfunc::min {*}$times]
+            set late [tcl::mathfunc::max {*}$times]
+            if {$early < $floor && $latest - $late >= $clock_balance_step} {
+                balance_buffer $net
+                incr inserted
+            } else {
+                lappend nets {*}[tree_loads $net]
+            }
+        }
+        utl::info FLW 73 "clock balance round $round: latest register arrival [format %.3f $latest] ns,\
+            $inserted subtrees delayed"
+        if {!$inserted} {
+            break
+        }
+    }
+    detailed_placement
+}
 
 # EARLY MACRO TAPS
 # Each macro gets a buffer beside its clock pins, fed from the ungated tree net whose arrival puts the

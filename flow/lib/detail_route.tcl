@@ -1,5 +1,4 @@
 source flow/lib/common.tcl
-source $::env(BACKEND)
 read_db $build/5_1_global_route.odb
 set_routing_layers -signal $signal_layers
 

@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-source $::env(BACKEND)
+source flow/$::env(BLOCK)/eco.tcl
 source flow/lib/corners.tcl
 read_db $build/5_route.odb
 set ::clock_tree_built 1
@@ -112,8 +112,6 @@ proc buffer_macro_pins {} {
 # The receiver and the sink are balanced to the mean clk arrival, so the registers behind the pixel
 # inputs and ahead of the result outputs must arrive near it. The gated subtrees make some of them
 # early, and each leaf net's early port registers get one buffer in their clock pins.
-set port_clock_advance 0.20                  ;# ns before the mean arrival
-set port_clock_buffer  sg13g2_buf_2
 
 proc early_port_registers {} {
     lassign [spread [lindex [register_clock_arrivals clk] 0]] low mean high
@@ -187,7 +185,7 @@ while {$rounds < $eco_rounds && ($setup < 0 || $hold < 0 || $electrical > 0 || (
     buffer_macro_pins
     repair_design
     repair_timing -setup -setup_margin $setup_margin -verbose
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_timing -hold -hold_margin $eco_hold_margin -verbose
     detailed_placement
     set block [ord::get_db_block]
     # A net is routed again where one of its cells was added, moved or resized, or where its pins

@@ -1,5 +1,4 @@
 source flow/lib/common.tcl
-source $::env(BACKEND)
 source flow/lib/corners.tcl
 read_db $build/5_2_eco.odb
 set ::clock_tree_built 1
@@ -23,7 +22,6 @@ read_corner_parasitics $build/6_final.spef
 # REPORTS
 source flow/lib/report.tcl
 report_stage final
-report_corners final
 report_clock_skew > $build/reports/final_clock_skew.rpt
 check_antennas -report_file $build/reports/final_antennas.rpt
 set drc_markers 0

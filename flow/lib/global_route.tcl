@@ -1,5 +1,4 @@
 source flow/lib/common.tcl
-source $::env(BACKEND)
 source flow/lib/corners.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
