@@ -290,12 +290,16 @@ Registers
 ---------
 
 The APB slave is APB3 on ``pclk``. Addresses are byte addresses, every
-register is 32 bits wide and ``apb_paddr[1:0]`` is ignored. Every access has
-wait states (``apb_pready`` low); their number is not fixed, and is usually
-4 to 8 ``pclk`` cycles. ``apb_pslverr`` and ``apb_prdata`` are valid in the
+register is 32 bits wide and ``apb_paddr[1:0]`` is ignored. An access that
+reaches the core has wait states (``apb_pready`` low); their number is not
+fixed, and is usually 4 to 8 ``pclk`` cycles. An access during a core reset
+ends in its first access cycle, as the conflicts table below gives. ``apb_pslverr`` and ``apb_prdata`` are valid in the
 cycle with ``apb_pready`` high, and ``apb_prdata`` is 0 when
 ``apb_pslverr`` is set. ``apb_pslverr`` is low in every cycle with
-``apb_pready`` low. Unused bits read as 0 and are ignored on writes.
+``apb_pready`` low. The master must keep the setup phase (``apb_psel`` high,
+``apb_penable`` low) to one cycle, as APB3 requires, and the response to a
+longer setup phase is not defined. Unused bits read as 0 and are ignored on
+writes.
 
 .. list-table::
    :header-rows: 1

@@ -53,7 +53,7 @@ route_picture: gds
 # SIGN-OFF
 # The sign-off command on the final database and GDS, then the project's own checks of what it does not
 # measure. Every part runs, and the target fails if any of them failed.
-signoff: gds
+signoff: gds final_timing
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/$(BLOCK) || status=1; \
 	$(MAKE) --no-print-directory -k own_checks || status=1; \

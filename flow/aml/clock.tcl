@@ -19,7 +19,7 @@ set clock_gate_trees      1                  ;# own short subtree under each clo
 set clock_gate_cell       sg13g2_slgcp_1
 
 # BALANCE
-set clock_balance_window  0                  ;# ns below the latest register arrival, 0 leaves the tree as built
+set clock_balance_window  0.4                 ;# ns below the latest register arrival, 0 leaves the tree as built
 set clock_balance_step    0.12               ;# ns, about one balance buffer at the slow corner
 set clock_balance_rounds  8
 set clock_balance_buffer  sg13g2_buf_4

@@ -51,6 +51,7 @@ set flow_max_slew  0.75                      ;# ns, tighter than the Liberty lim
 # SCAN
 set scan_clock_chains {clk 7 pclk 1}         ;# chains per clock, in scan_in order
 set sync_first_stage  {*_sync*.stage1$*}     ;# never the last flop of a chain
+set scan_enable_budget 40.0                  ;# ns, the shift period of clk
 
 # TIMING CORNERS
 set fast_corner      fast_1p32V_m40C
@@ -72,3 +73,6 @@ set antenna_margin    10                     ;# percent below the LEF's ratio
 set antenna_rounds    3
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules         $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set route_repair       1                    ;# repair on the global routes
+set route_setup_margin 0.05                 ;# ns
+set route_hold_margin  0.05                 ;# ns

@@ -33,6 +33,10 @@ proc read_flow_sdc {} {
     set test_ports [get_ports {scan_en test_mode}]
     unset_case_analysis $test_ports
     set_input_delay {*}[at_mean_arrival clk] 0.0 $test_ports
+    # Both sign-off modes hold scan_en constant, and it changes only between shift and capture, so its
+    # paths get the shift period here. Under the clk period, the paths to the clock gates' test enables
+    # failed by 1 ns after the routing ECO, where the gates sit a nanosecond up the tree.
+    set_max_delay $::scan_enable_budget -from [get_ports scan_en]
     set_max_transition $::flow_max_slew [current_design]
 }
 

@@ -103,3 +103,27 @@ proc read_corner_parasitics {spef} {
         read_spef -corner $scene $copy
     }
 }
+
+# Layer capacitance of each scene scaled as sign-off scales its extraction corners, for the estimates
+# on global routes. The nominal values are the platform's layer settings.
+proc scale_layer_rc {} {
+    set file [open $::rc_file]
+    set text [read $file]
+    close $file
+    set count 0
+    foreach {line kind layer resistance capacitance} [regexp -all -inline -line \
+        {^set_layer_rc -(layer|via) (\S+) -resistance (\S+)(?: -capacitance (\S+))?$} $text] {
+        foreach {scene scale} $::extraction_scale {
+            if {$kind eq "layer"} {
+                set_layer_rc -corner $scene -layer $layer -resistance $resistance \
+                    -capacitance [expr {$capacitance * $scale}]
+            } else {
+                set_layer_rc -corner $scene -via $layer -resistance $resistance
+            }
+        }
+        incr count
+    }
+    if {$count < 5} {
+        utl::error FLW 91 "$::rc_file gives $count layer settings to scale"
+    }
+}

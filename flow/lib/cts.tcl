@@ -513,10 +513,14 @@ if {$clock_balance_window > 0} {
         estimate_parasitics -placement
         set arrivals {}
         foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-            dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+            set iterm [sta::sta_to_db_pin $pin]
+            dict set arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [get_property $pin arrival_max_rise]
         }
         set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-        set floor [expr {$latest - $clock_balance_window}]
+        if {$round == 0} {
+            set ceiling $latest
+        }
+        set floor [expr {$ceiling - $clock_balance_window}]
         set inserted 0
         set nets [tree_loads $root]
         while {[llength $nets]} {
@@ -529,7 +533,7 @@ if {$clock_balance_window > 0} {
             }
             set early [tcl::mathfunc::min {*}$times]
             set late [tcl::mathfunc::max {*}$times]
-            if {$early < $floor && $latest - $late >= $clock_balance_step} {
+            if {$early < $floor && $ceiling - $late >= $clock_balance_step} {
                 balance_buffer $net
                 incr inserted
             } else {

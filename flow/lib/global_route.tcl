@@ -8,13 +8,28 @@ source $rc_file
 set_dont_use $dont_use
 
 # GLOBAL ROUTE
-# Timing was repaired at both corners after the tree, so this stage routes and mends antennas only.
 # A little overflow is left to the detailed router, which has the room the adjustments reserve.
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $build/reports/global_route_congestion.rpt -verbose -allow_congestion
+
+# REPAIR ON THE GLOBAL ROUTES
+# No vertical signal layer crosses an SRAM, so a net with pins above and below one is routed around
+# it, and the placement estimate misses that detour. Slew, load, setup and hold are repaired on the
+# global routes, with each corner's capacitance scaled as the extraction corners are, and the nets
+# that the repair touched are routed again.
+if {$route_repair} {
+    scale_layer_rc
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $route_setup_margin -verbose
+    repair_timing -hold -hold_margin $route_hold_margin -verbose
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/global_route_repair_congestion.rpt
+}
 
 # CHECKS
 # Antennas are repaired after detailed routing, since each repair here reroutes incrementally and
