@@ -73,6 +73,7 @@ check_faults: place
 ci: model verify place early check_place check_faults
 
 include flow/backend.mk
+include flow/views.mk
 include checks/checks.mk
 
 clean:
