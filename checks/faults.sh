@@ -67,7 +67,8 @@ make_fault() {
 
 # DATABASE FAULTS
 for fault in \
-    "strip_macro|strip band|1 macros and 0 west or east pins in it" \
+    "strip_macro|strip band|1 macros, 0 cells and 0 west or east pins in it" \
+    "strip_cell|strip band|0 macros, 1 cells and 0 west or east pins in it" \
     "west_port|pin sides|apb_psel on west, planned north" \
     "rotate_macro|macro orientation|u_bank_m3.u_macro R180" \
     "halo_cell|macro halos|by u_gstore.u_bank_f1.u_macro" \

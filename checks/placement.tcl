@@ -324,6 +324,12 @@ foreach inst $macro_insts {
         lappend band_macros [$inst getName]
     }
 }
+set band_cells {}
+foreach inst $cells {
+    if {[[$inst getBBox] yMin] < $band_top} {
+        lappend band_cells [$inst getName]
+    }
+}
 set band_pins {}
 set lowest_pin [$die yMax]
 foreach bterm [$block getBTerms] {
@@ -339,12 +345,14 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-report "strip band" [expr {$strip_rows > 0 && ![llength $band_macros] && ![llength $band_pins]}] \
-    [format "%d rows (%s um, up to y = %s), revision B at %.4f at freeze and %.4f as placed; %d macros and %d\
-    west or east pins in it, lowest macro at y = %s, lowest side pin at y = %s%s" $strip_rows \
+report "strip band" [expr {$strip_rows > 0 && ![llength $band_macros] && ![llength $band_pins]
+    && ![llength $band_cells]}] \
+    [format "%d rows (%s um, up to y = %s), revision B at %.4f at freeze and %.4f as placed; %d macros, %d\
+    cells and %d west or east pins in it, lowest macro at y = %s, lowest side pin at y = %s%s" $strip_rows \
     [microns [expr {$strip_rows * $row_dbu}]] [microns $band_top] $strip_utilization $strip_placed \
-    [llength $band_macros] [llength $band_pins] [microns $lowest_macro] [microns $lowest_pin] \
-    [expr {[llength $band_macros] + [llength $band_pins] ? ": [first [concat $band_macros $band_pins]]" : ""}]]
+    [llength $band_macros] [llength $band_cells] [llength $band_pins] [microns $lowest_macro] [microns $lowest_pin] \
+    [expr {[llength $band_macros] + [llength $band_cells] + [llength $band_pins]
+        ? ": [first [concat $band_macros $band_cells $band_pins]]" : ""}]]
 
 # PINS
 set wrong_side {}

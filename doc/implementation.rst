@@ -187,6 +187,69 @@ straps at 15.12 um pitch, under the shortest supply bar of any SRAM (the
 block's supply pins are the TopMetal1 straps. The floorplan stage fails if a
 supply pin of any instance is on no supply net.
 
+Supply from the chip
+~~~~~~~~~~~~~~~~~~~~
+
+TopMetal2 belongs to the chip, and the chip's grid feeds the block only where
+its straps cross the block's TopMetal1 straps. We assume, and the chip must
+provide, this grid over the block:
+
+- horizontal TopMetal2 straps (the kit's preferred direction), 10.0 um wide,
+  at 151.2 um pitch for VDD and the same for VSS;
+- the first VDD strap centred 37.8 um below the block's top edge and each
+  VSS strap half a pitch below a VDD strap, so revision B, which keeps the
+  top edge, meets the same straps;
+- a TopVia2 array at every crossing of a TopMetal2 strap with a TopMetal1
+  strap of the same net (2 x 5 cuts under a 10 um strap).
+
+The kit allows TopMetal2 down to 2.0 um wide, and wires of 5 um or more need
+5.0 um spacing along 50 um. We take 10 um, which carries the block's
+33 mA many times over, and a pitch of twice the TopMetal1 pitch, which keeps
+the pair at 13% of the layer and leaves room for the chip's own routing.
+
+Sign-off feeds each rail at these crossings. ``signoff/sources.py`` reads the
+TopMetal1 straps from a final DEF and writes their crossings with this grid
+as ``power.sources``, counting the TopMetal2 positions from the die's top
+edge. ``signoff/aml.toml``
+includes the result, ``signoff/aml_sources.toml``, written from ``r19``'s DEF
+(330 VDD and 341 VSS crossings). The same command on revision B's DEF writes
+``signoff/aml_b_sources.toml``, in which the lowest strap of each net falls
+off.
+
+Static drops of the block and of the chip's grid add up, so the 3% per rail
+is shared out. The block takes 0.5% (6 mV at 1.2 V) up to its TopMetal1
+straps, and the chip keeps 2.5% for its TopMetal2 grid, the TopVia2 arrays
+and everything above them. Measured on the ``r19`` database at the
+workload's 39.1 mW (``signoff run signoff/aml.toml --only ir`` with the
+build of ``r19``, other pitches with fragments from ``--pitch``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed
+     - VDD
+     - VSS
+   * - every TopMetal1 strap along its length (sign-off of ``r19``)
+     - 0.058%, 0.698 mV
+     - 0.061%, 0.726 mV
+   * - crossings, 75.6 um pitch
+     - 0.059%, 0.703 mV
+     - 0.062%, 0.741 mV
+   * - crossings, 151.2 um pitch (assumed grid)
+     - 0.058%, 0.701 mV
+     - 0.061%, 0.733 mV
+   * - crossings, 302.4 um pitch
+     - 0.062%, 0.738 mV
+     - 0.067%, 0.808 mV
+
+The worst drop lies in the Metal1 rails and the Metal5 straps, so the feed
+pitch moves it only by a few microvolts. At 75.6 um the worst cells lie
+farther from the nearest crossing than at 151.2 um, and the mean drop
+(0.089 against 0.096 mV on VDD) shows the denser feed. The sources are ideal
+points on TopMetal1, so the TopVia2 arrays are not in the figures. At 2.2 ohm
+a cut and an average of 0.1 mA a crossing, they add about 0.02 mV
+(estimate), which is in the chip's share.
+
 Clocks and scan
 ---------------
 
@@ -272,6 +335,83 @@ a budget. The flow reads the functional SDC with ``scan_en`` and
 so that port buffering and repair reach the clock gates' test inputs, the
 reset bypass and the shift paths. Timed from the clock edge, hold repair
 delayed ``scan_en`` by 1.8 ns in ``r13`` and broke its setup.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Each mode has six path exceptions, all on the resets or between the two
+asynchronous clocks, and two constants that set the mode. An exception
+covers an endpoint when a setup or hold path that matches its ``-from`` and
+``-to`` ends there. The counts come from ``checks/exceptions.tcl`` on the
+final database of ``r19``, with the flow's slow Liberty and each mode's own
+SDC, read with the clock tree built and stopping on any warning:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - exception
+     - reason
+     - endpoints in ``r19``
+   * - func
+     - ``set_max_delay 3.0 -ignore_clock_latency`` from ``rst_n``, ``presetn``
+     - asserted asynchronously and released through a synchronizer, so only
+       the wire to the synchronizers is bounded
+     - 6
+   * - func
+     - ``set_false_path -hold`` from ``rst_n``, ``presetn``
+     - hold against an outside clock has no meaning for an asynchronous reset
+     - 6
+   * - func, shift
+     - ``set_max_delay 7.0 -ignore_clock_latency`` from ``pclk`` to ``clk``
+     - the request crosses through a two-stage synchronizer, and the held
+       address, write flag and data are sampled only once it is seen
+     - 45 each
+   * - func, shift
+     - ``set_false_path -hold`` from ``pclk`` to ``clk``
+     - as above
+     - 45 each
+   * - func, shift
+     - ``set_max_delay 7.0 -ignore_clock_latency`` from ``clk`` to ``pclk``
+     - the acknowledge crosses through a two-stage synchronizer, and the held
+       read data and error are stable while ``pclk`` samples them
+     - 37 each
+   * - func, shift
+     - ``set_false_path -hold`` from ``clk`` to ``pclk``
+     - as above
+     - 37 each
+   * - shift
+     - ``set_max_delay 10.0 -ignore_clock_latency`` from ``rst_n``, ``presetn``
+     - test mode takes the reset ports straight to the flops, which stay
+       released while the chains shift
+     - 920
+   * - shift
+     - ``set_false_path -hold`` from ``rst_n``, ``presetn``
+     - as above
+     - 920
+
+The 2,180 endpoints add up to sign-off's ``excepted_endpoints`` of ``r19``,
+which counts an endpoint once for each exception. Distinct endpoints are 88
+in ``func`` and 1,000 in ``shift``. In ``func`` the reset exceptions reach
+the four reset pins of the two synchronizers and the two reset bypass
+multiplexers, where ``test_mode`` = 0 ends the path. The constants
+(``set_case_analysis`` on ``scan_en`` and ``test_mode``, 0 in ``func`` and 1
+in ``shift``) are counted among sign-off's 16 exceptions but cover no
+endpoint.
+Released, their ports would reach 5,438 and 916 endpoints.
+
+No functional path is under an exception. ``checks/exceptions.tcl`` fails
+when an exception matches a register-to-register path inside one clock,
+when the counts do not add up to the report's figure, or when the timer
+bounds, cuts or leaves unconstrained an endpoint that no exception covers.
+``checks/exceptions_faults.sh`` shows it failing on copies of the SDC made at
+run time:
+
+- a false path to ``taps[59]`` from the template SRAM (2 register paths
+  inside one clock, 2,181 endpoints against 2,180);
+- a hold false path to the same register inside an ``if`` block, which the
+  count does not read (1 endpoint with no hold path and no exception);
+- a shift SDC without the hold false path from ``pclk`` to ``clk`` (2,135).
 
 Flow
 ----

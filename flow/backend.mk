@@ -1,6 +1,6 @@
 # Back-end stages, from the placed database to the GDS. Each reads the database of the stage before it.
 
-.PHONY: scan cts global_route detail_route eco final final_timing gds route_picture signoff own_checks check_final check_clock
+.PHONY: scan cts global_route detail_route eco final final_timing gds check_exceptions check_sources route_picture signoff own_checks check_final check_clock
 
 # SCAN STITCHING
 scan: place
@@ -63,10 +63,22 @@ signoff: gds final_timing
 # Utilization, pin sides, strip band, macros, halos, chains and layers; clock insertion delay and the
 # balance of the port registers on the extracted wires; scan shift through every chain; reset from an
 # unknown state.
-own_checks: check_final check_clock scan_shift reset_x
+own_checks: check_final check_clock scan_shift reset_x check_exceptions check_sources
 
 check_final: final
 	$(FLOW_ENV) ODB=$(BUILD)/6_final.odb $(OPENROAD) checks/placement.tcl
 
 check_clock: final
 	$(FLOW_ENV) ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final_slow.spef $(OPENROAD) checks/clock_tree.tcl
+
+# Each exception of the SDC with the endpoints it covers, against sign-off's count of excepted endpoints
+check_exceptions: final
+	mkdir -p $(BUILD)/exceptions
+	$(FLOW_ENV) BUILD_DIR=$(BUILD)/exceptions ODB=$(BUILD)/6_final.odb REPORT=build/signoff/$(BLOCK)/report.json \
+	    SDC_DIR=sdc $(OPENROAD) checks/exceptions.tcl
+
+# The committed supply feed points equal those of the final layout's TopMetal1 straps
+check_sources: final
+	$(PYTHON) signoff/sources.py $(BUILD)/6_final.def --out $(BUILD)/reports/sources.toml
+	grep -v '^#' signoff/$(BLOCK)_sources.toml > $(BUILD)/reports/sources_committed.toml
+	grep -v '^#' $(BUILD)/reports/sources.toml | diff $(BUILD)/reports/sources_committed.toml -

@@ -1,6 +1,10 @@
-include = "signoff/aml.limits.toml"
+include = ["signoff/aml.limits.toml", "signoff/aml_sources.toml"]
 design = "design.json"
 patience = 4
+
+# The block's share of the 3% static drop that the chip allows; the chip's TopMetal2 grid takes the rest
+[limits]
+ir_drop_pct = 0.5
 
 [vars]
 build = "build/aml"                   # the flow's build folder; -D build=... judges another run

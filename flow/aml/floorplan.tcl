@@ -78,6 +78,10 @@ set strip_rows [expr {int(floor($core_height * (1 - $utilization / $strip_utiliz
 set band_top [expr {$y0 + $strip_rows * $row_height}]
 utl::info FLW 12 [format "strip band %d rows, %.2f um" $strip_rows [expr {$band_top - $y0}]]
 
+# The band takes no cell either, so B has only the south pins' wires to move. Without the blockage the
+# placer put the south port buffers and their repeaters in its two lowest rows.
+create_blockage -region [list $x0 $y0 $x1 $band_top]
+
 # MACRO PLACEMENT
 set bank_width 784.48
 set bank_height 118.78
