@@ -16,6 +16,10 @@ ECO       := flow/$(BLOCK)/eco.tcl
 MODES     := func shift
 MODE_SDCS := $(foreach mode,$(MODES),sdc/$(DESIGN)_$(mode).sdc)
 FLOW_ENV  := env BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) THREADS=$(THREADS) TMPDIR=$${TMPDIR:-/tmp}
+# A revision cut from another's final database names it, and its routed database comes from that cut
+BASE_BLOCK_aml_b := aml
+BASE_BLOCK   := $(BASE_BLOCK_$(BLOCK))
+ROUTED_STAGE := $(if $(BASE_BLOCK),outline_change,detail_route)
 STAGE     := flow/lib/stage.sh
 OPENROAD  := openroad -exit -no_init -threads $(THREADS)
 
@@ -73,6 +77,7 @@ check_faults: place
 ci: model verify place early check_place check_faults
 
 include flow/backend.mk
+include flow/revision_b.mk
 include flow/views.mk
 include checks/checks.mk
 

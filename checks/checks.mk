@@ -1,8 +1,8 @@
 # Gate-level simulations of a netlist: scan shift through every chain and reset from an unknown state.
 # NETLIST is Verilog without supply pins; sim_netlist writes one from a database.
-SIM_BUILD    ?= build/sim
+SIM_BUILD    ?= build/sim/$(BLOCK)
 NETLIST      ?= $(BUILD)/6_final.v
-CHAIN_REPORT ?= $(BUILD)/reports/scan_chains.txt
+CHAIN_REPORT ?= build/$(or $(BASE_BLOCK),$(BLOCK))/reports/scan_chains.txt
 SIM_THREADS  ?= 4
 
 .PHONY: scan_shift reset_x scan_shift_faults reset_x_faults sim_netlist

@@ -66,6 +66,11 @@ if {[info exists ::env(THREADS)]} {
 if {[catch {source $setup_file} message]} {
     unreadable $setup_file $message
 }
+if {[info exists base_build]} {
+    set netlist_file $base_build/1_synth.v
+    set die_setting $die_area
+    set core_setting $core_area
+}
 foreach setting {core_utilization frozen_cell_area aspect_ratio place_density scan_chains signal_layers cell_lib sram_dir
     sram_corner macros flow_sdc fill_cells} {
     if {![info exists $setting]} {
@@ -177,20 +182,36 @@ set rounding [expr {$row_dbu / (2.0 * $core_height) + $site_dbu / (2.0 * $core_w
 set frozen_area [expr {$frozen_cell_area * $dbu * $dbu}]
 set outline_utilization [expr {($frozen_area + $macro_area) / $core_area}]
 set tolerance [expr {$target_utilization * $rounding}]
-report "utilization outline" [expr {abs($outline_utilization - $target_utilization) <= $tolerance
-    && abs($core_utilization - $target_utilization) < 1e-9}] \
-    [format "%.4f from %.0f um2 of cells at RTL freeze and the macros over a %s x %s um core, target %.2f +- %.4f,\
-    setting %.2f; synthesized cells %.0f um2" $outline_utilization $frozen_cell_area [microns $core_width] \
-    [microns $core_height] $target_utilization $tolerance $core_utilization [expr {$synth_area / $dbu / $dbu}]]
+# Revision B's setup gives its outline, which is A's less the strip, and the strip's rows
+set revision_b [info exists die_setting]
+if {$revision_b} {
+    set ceded_rows $strip_rows
+    set planned_die [lmap value $die_setting {expr {round($value * $dbu)}}]
+    set planned_core [lmap value $core_setting {expr {round($value * $dbu)}}]
+    set outline_matches [expr {$planned_die eq [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+        && $planned_core eq [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]}]
+    report "utilization outline" [expr {$outline_utilization <= $strip_ceiling && $outline_matches}] \
+        [format "%.4f from %.0f um2 of cells at RTL freeze and the macros over a %s x %s um core, at most %.2f;\
+        die and core %s the setting" $outline_utilization $frozen_cell_area [microns $core_width] \
+        [microns $core_height] $strip_ceiling [expr {$outline_matches ? "equal" : "differ from"}]]
+} else {
+    set ceded_rows 0
+    report "utilization outline" [expr {abs($outline_utilization - $target_utilization) <= $tolerance
+        && abs($core_utilization - $target_utilization) < 1e-9}] \
+        [format "%.4f from %.0f um2 of cells at RTL freeze and the macros over a %s x %s um core, target %.2f +- %.4f,\
+        setting %.2f; synthesized cells %.0f um2" $outline_utilization $frozen_cell_area [microns $core_width] \
+        [microns $core_height] $target_utilization $tolerance $core_utilization [expr {$synth_area / $dbu / $dbu}]]
+}
 
 set die_width [expr {[$die xMax] - [$die xMin]}]
-set die_height [expr {[$die yMax] - [$die yMin]}]
+# Revision B is judged by the outline of A that it was cut from
+set die_height [expr {[$die yMax] - [$die yMin] + $ceded_rows * $row_dbu}]
 set aspect [expr {double($die_width) / $die_height}]
 set aspect_tolerance [expr {$target_aspect * ($row_dbu / (2.0 * $die_height) + $site_dbu / (2.0 * $die_width))}]
 report "aspect ratio" [expr {abs($aspect - $target_aspect) <= $aspect_tolerance
     && abs($aspect_ratio - $target_aspect) < 1e-9}] \
-    [format "die %s x %s um, %.4f, target %.1f +- %.4f, setting %.2f" [microns $die_width] [microns $die_height] \
-    $aspect $target_aspect $aspect_tolerance $aspect_ratio]
+    [format "die %s x %s um%s, %.4f, target %.1f +- %.4f, setting %.2f" [microns $die_width] [microns $die_height] \
+    [expr {$revision_b ? " before the strip" : ""}] $aspect $target_aspect $aspect_tolerance $aspect_ratio]
 
 set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
 report "utilization placed" [expr {$placed_utilization <= $strip_ceiling}] \
@@ -311,9 +332,16 @@ foreach store {f m} {
 report "pair backs" $back_passed [join $back_figures {; }]
 
 # The strip that revision B cedes, as the floorplan derives it from the outline utilization
-set strip_rows [expr {int(floor($core_height * (1 - $outline_utilization / $strip_ceiling) / $row_dbu))}]
-set band_top [expr {[$core yMin] + $strip_rows * $row_dbu}]
-set remaining_area [expr {double($core_width) * ($core_height - $strip_rows * $row_dbu)}]
+# In revision B the strip is derived from A's core, and nothing may lie below B's core edge.
+set a_core_height [expr {$core_height + $ceded_rows * $row_dbu}]
+set a_utilization [expr {($frozen_area + $macro_area) / (double($core_width) * $a_core_height)}]
+set strip_rows [expr {int(floor($a_core_height * (1 - $a_utilization / $strip_ceiling) / $row_dbu))}]
+if {$revision_b} {
+    set band_top [$core yMin]
+} else {
+    set band_top [expr {[$core yMin] + $strip_rows * $row_dbu}]
+}
+set remaining_area [expr {double($core_width) * ($a_core_height - $strip_rows * $row_dbu)}]
 set strip_utilization [expr {($frozen_area + $macro_area) / $remaining_area}]
 set strip_placed [expr {($cell_area + $macro_area) / $remaining_area}]
 set band_macros {}
@@ -346,7 +374,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 report "strip band" [expr {$strip_rows > 0 && ![llength $band_macros] && ![llength $band_pins]
-    && ![llength $band_cells]}] \
+    && ![llength $band_cells] && (!$revision_b || $strip_rows == $ceded_rows)}] \
     [format "%d rows (%s um, up to y = %s), revision B at %.4f at freeze and %.4f as placed; %d macros, %d\
     cells and %d west or east pins in it, lowest macro at y = %s, lowest side pin at y = %s%s" $strip_rows \
     [microns [expr {$strip_rows * $row_dbu}]] [microns $band_top] $strip_utilization $strip_placed \

@@ -1,6 +1,6 @@
 # Back-end stages, from the placed database to the GDS. Each reads the database of the stage before it.
 
-.PHONY: scan cts global_route detail_route eco final final_timing gds check_exceptions check_sources route_picture signoff own_checks check_final check_clock
+.PHONY: scan cts global_route detail_route eco final final_timing gds check_exceptions check_sources route_picture signoff_block own_checks check_final check_clock
 
 # SCAN STITCHING
 scan: place
@@ -24,7 +24,7 @@ detail_route: global_route
 	    flow/lib/detail_route.tcl $(SETUP) -- $(FLOW_ENV) $(OPENROAD) flow/lib/detail_route.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
-eco: detail_route
+eco: $(ROUTED_STAGE)
 	$(STAGE) eco $(BUILD)/5_2_eco.odb -- $(BUILD)/5_route.odb flow/lib/common.tcl flow/lib/corners.tcl \
 	    flow/lib/eco.tcl $(ECO) $(SETUP) sdc/$(DESIGN)_func.sdc -- $(FLOW_ENV) $(OPENROAD) flow/lib/eco.tcl
 
@@ -43,20 +43,20 @@ final_timing: final
 
 gds: final
 	$(STAGE) gds $(BUILD)/6_final.gds -- $(BUILD)/6_final.def flow/lib/gds.py -- \
-	    env DEF=$(BUILD)/6_final.def GDS=$(BUILD)/6_final.gds TOP=$(BLOCK) $(KLAYOUT_PYTHON) flow/lib/gds.py
+	    env DEF=$(BUILD)/6_final.def GDS=$(BUILD)/6_final.gds TOP=$(DESIGN) $(KLAYOUT_PYTHON) flow/lib/gds.py
 
 # LAYOUT PICTURE OF THE ROUTED BLOCK
 route_picture: gds
 	$(STAGE) route_picture $(BUILD)/route.png -- $(BUILD)/6_final.gds flow/lib/routed_picture.py -- \
-	    env GDS=$(BUILD)/6_final.gds PNG=$(BUILD)/route.png TOP=$(BLOCK) $(KLAYOUT_PYTHON) flow/lib/routed_picture.py
+	    env GDS=$(BUILD)/6_final.gds PNG=$(BUILD)/route.png TOP=$(DESIGN) $(KLAYOUT_PYTHON) flow/lib/routed_picture.py
 
 # SIGN-OFF
 # The sign-off command on the final database and GDS, then the project's own checks of what it does not
 # measure. Every part runs, and the target fails if any of them failed.
-signoff: gds final_timing
+signoff_block: gds final_timing
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/$(BLOCK) || status=1; \
-	$(MAKE) --no-print-directory -k own_checks || status=1; \
+	$(MAKE) --no-print-directory -k own_checks BLOCK=$(BLOCK) || status=1; \
 	exit $$status
 
 # OWN CHECKS ON THE FINAL DATABASE AND NETLIST
