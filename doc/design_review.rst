@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each fault below was
 shown with a failing case and fixed in the plan or in the specification. A
-second reading of the plan against the requirements found rows 11 to 15.
+second reading of the plan against the requirements found rows 11 to 15,
+and a review of revision B's plan (``doc/implementation.rst``, Revision B)
+found rows 16 to 25.
 The last column names the testbench run (``+test=NAME``), flow run or check
 of this project that covers the row. A row whose cover has not run yet says
 so, and it is listed in ``tb/pending`` or ``signoff/pending``.
@@ -149,3 +151,87 @@ so, and it is listed in ``tb/pending`` or ``signoff/pending``.
        end with ``apb_pslverr`` while busy; ``CTRL.enable`` holds off new
        frames while a complete set is loaded.
      - ``apb``
+   * - 16
+     - B's outline starts 147.42 um up in its own frame. Placed at A's DEF
+       point, B's box covers A's strip and a west pin at y = 800.00 lands at
+       652.58, while a GDS reference at the same point puts it at 800.00.
+     - high
+     - B's GDS keeps A's frame and is placed at A's origin; B's LEF starts at
+       its own lower-left corner and is placed at A's point plus (0, 147.42)
+       um. Stated in the plan and the integration notes.
+     - ``checks/pin_compare.py`` on both DEFs, ``checks/views_check.py`` on B's
+       LEF against B's pin table (``make views``)
+   * - 17
+     - The frozen ``pins`` item excepts only ``trig_*``, but the TopMetal1
+       supply pins are cut back by 147.42 um, so it either fails on VDD and VSS
+       or compares no supply pin.
+     - medium
+     - Sign-off's frozen pins compare the signal pins (41 changes allowed, all
+       ``trig_*``). Both supply pins must exist in both revisions, and the grid
+       and IR checks judge their shapes.
+     - sign-off ``frozen``, ``grid`` and ``ir`` on B; ``checks/pin_compare.py``
+   * - 18
+     - At the frozen area B is 54.92% full, 2,729 um2 (about 100 cells) under
+       the 55% ceiling, so B's ECO could cross it.
+     - medium
+     - The ceiling applies to the routed design, whose cells are well below the
+       frozen area (52.8% of B's core in ``r19``). The placement check measures
+       B's final database.
+     - ``checks/placement.tcl`` (utilization placed) on B's final database
+   * - 19
+     - 39 rows is an odd count. Rows rebuilt by a new floorplan would start
+       unflipped and invert every row against the placed cells and the kept
+       rails.
+     - medium
+     - The outline change deletes the 39 row objects of the strip and keeps the
+       others, so B's lowest row is A's row 39, flipped, with VDD on its lower
+       edge.
+     - ``check_placement`` in the outline change; sign-off ``placement``,
+       ``drc`` and ``lvs`` on B
+   * - 20
+     - With a TopMetal2 pitch of 147.42 um or less one strap of each net falls
+       in the strip, so B's lowest TopMetal1 spans are fed from one end only,
+       with up to four times the drop of a span fed at both ends, while an
+       ideal feed over whole straps passes.
+     - medium
+     - Sign-off feeds each revision at its own TopMetal1 and TopMetal2
+       crossings, placed from the top edge (``signoff/aml_b_sources.toml``),
+       and the block's share of the 3% is 0.5%, a goal of both configurations.
+     - sign-off ``ir`` on B with its own sources
+   * - 21
+     - B's limits are given only as A's with B's outline, and a 1.4 ratio or
+       50% utilization bound would fail at 1.536 and 54.92%.
+     - low
+     - ``signoff/aml_b.limits.toml`` holds B's outline goal (3,546,289 um2) and
+       no ratio or utilization bar. The placement check judges B's ratio on A's
+       outline and B's utilization against 55%.
+     - sign-off ``goals`` on B; ``checks/placement.tcl`` on B
+   * - 22
+     - The die area was stated as 3,546,289 um2; 2333.76 x 1519.56 um is
+       3,546,288.3 um2.
+     - low
+     - Corrected in the plan. The goal's bound stays the locked one.
+     - sign-off ``goals`` on B
+   * - 23
+     - The script picks the south pins by name. If the 41 trigger pins had
+       other names, they would stay 147.42 um outside B's die.
+     - low
+     - The outline change takes the pins on A's south edge and stops unless
+       they are exactly the ``trig_*`` pins; the pin check counts 41 south pins
+       in both revisions.
+     - FLW-0125 in ``flow/aml_b/floorplan.tcl``; ``checks/pin_compare.py``
+   * - 24
+     - Nothing shows that only the ``trig_*`` nets enter the strip. Other nets
+       with wires there would be rerouted into the 18.90 um gap below the
+       lowest banks.
+     - low
+     - The outline change lists every net with a wire point in the strip and
+       routes all of them again; the run record names them. A's cells are kept
+       out of the strip by a placement blockage.
+     - FLW-0129 in the outline change log of B's build
+   * - 25
+     - 'Cut back to B's south edge' can mean the die edge or the core edge.
+     - low
+     - The straps end at B's die edge, y = 147.42 um in A's frame. The grid has
+       no ring.
+     - sign-off ``grid`` and ``routing`` on B

@@ -464,3 +464,94 @@ The stages stop on any warning while an SDC is read, on an unconstrained
 endpoint other than a scan input that waits for stitching, on a macro that is
 not fixed, inside the core, on the grid and clear of the others, and on an
 unconnected supply pin.
+
+Revision B
+----------
+
+Revision B (``aml_b``) cedes a strip at the south edge to the stage-position
+block below and keeps everything else. It is built from A's final database
+with no RTL change, and both revisions ship until the chip floorplan change
+is approved.
+
+Outline and strip
+~~~~~~~~~~~~~~~~~
+
+The strip is floor(H (1 - U_A / 0.55) / 3.78) rows of A's core, with the core
+height H = 1644.30 um and U_A = 0.50 at the frozen area: 39 rows, 147.42 um.
+B's die is 2333.76 x 1519.56 um (3,546,288 um2) and its core 2313.60 x
+1496.88 um (396 rows). At the frozen areas (820,374 um2 of cells and
+1,081,647 um2 of macros) B's core is 54.92% full, under the 55% ceiling. The margin at the frozen area is small
+(2,729 um2, about 100 cells), but the routed cell area is well below the
+frozen one (746,203 um2 in ``r19``, 52.8% of B's core), and the placement
+check measures B's final database against the ceiling.
+
+A leaves the strip empty. A hard placement blockage covers it, so no cell
+lies below y = 158.76 um in A's frame, and neither does any macro or west or
+east pin. The lowest banks stand 18.90 um (five rows) above that line. Only
+the south pins (``trig_*``), their wires and the grid reach into the strip.
+Up to ``r19`` the placer put the south port buffers and their repeaters in
+the strip's two lowest rows (23 cells), which the placement check now
+catches.
+
+Coordinate frame
+~~~~~~~~~~~~~~~~
+
+B keeps A's frame. Its DEF and GDS put the die at (0, 147.42) to
+(2333.76, 1666.98) um and the core at (10.08, 158.76) to (2323.68,
+1655.64) um, so the upper edge, every macro, every cell and every west, north
+and east pin keep A's coordinates exactly. The ``trig_*`` pins keep their
+order, x position, layer (Metal2) and shape, and move up by 147.42 um onto
+B's south edge. B leaves the lower 147.42 um of A's footprint to the block
+below.
+
+The GDS cell of B keeps A's frame, so the chip places it at A's origin. B's
+LEF abstract starts at its own lower-left corner (size 2333.76 x 1519.56 um),
+so the chip's DEF places B at A's placement point plus (0, 147.42) um, in
+R0. Both give every kept pin A's chip coordinates. The pin check compares
+the DEFs of the two revisions in A's frame, and the views check compares
+B's LEF with B's pin table.
+
+How the database is made
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A script on A's final database (``flow/aml_b/floorplan.tcl``, run by
+``flow/lib/outline_change.tcl``) stops if any instance other than fill lies
+in the strip. It removes the fill, the strip blockage and the 39 row objects
+there, and keeps every other row, so B's lowest row is A's row 39 with its
+orientation (flipped, VDD rail on its lower edge). It then sets the new die
+and core and moves the pins on A's south edge, which must be exactly the 41
+``trig_*`` pins. It cuts the grid and lists every net with a wire point in
+the strip, destroys those wires and routes the nets again, with the same
+antenna repair as A. B's ECO and final stages then run as A's,
+with B's own settings in ``flow/aml_b/``. Macros, placement and routing may
+change, but the direct approach keeps them.
+
+Clock tree and grid in the shorter core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trees are A's. No sink lies in the strip, so insertion delay, skew
+and the balance of the port registers stay as in A, and B's own checks
+measure them again on B's extracted wires.
+
+The Metal5 straps and the Metal1 rails of the strip rows go, and the rail on
+the core's lower edge stays. The TopMetal1 straps, which are the supply pins,
+are cut back to B's south die edge (y = 147.42 um). There is no ring. The chip's TopMetal2 straps are placed from
+the block's top edge (see Supply from the chip), so B meets the same straps
+as A except the lowest one of each net, which falls in the strip. The lowest
+TopMetal1 spans of B are then fed from above only, so sign-off's IR check
+runs on B with B's own crossings (``signoff/aml_b_sources.toml``).
+
+Sign-off of B
+~~~~~~~~~~~~~
+
+``signoff/aml_b.toml`` includes B's locked limits, which are A's with B's
+outline. ``files.synth`` is A's final netlist, so ``equiv`` proves B
+equivalent to it, and ``[frozen]`` compares B with A's final database:
+``logic`` and ``pin_order`` are kept, and ``pins`` with only the ``trig_*``
+pins excepted, since they move with the south edge. The supply pins are the
+cut straps; the pin check requires both in each revision, and the grid and
+IR checks judge them. B runs every own check
+that A runs, with the strip check replaced by the new outline, and a pin
+check compares the two revisions' DEFs: west, north and east pins at
+identical coordinates, south pins in the same order at the same x on B's
+south edge.
