@@ -5,7 +5,7 @@ database=${1:?usage: checks/faults.sh PLACED_DB}
 block=${BLOCK:-aml}
 build=${BUILD_DIR:-$(dirname "$database")}
 threads=${THREADS:-8}
-out=build/checks/faults
+out=build/checks/faults_$block
 mkdir -p "$out"
 misses=()
 
@@ -65,29 +65,38 @@ make_fault() {
     fi
 }
 
-# DATABASE FAULTS
-for fault in \
-    "strip_macro|strip band|1 macros, 0 cells and 0 west or east pins in it" \
-    "strip_cell|strip band|0 macros, 1 cells and 0 west or east pins in it" \
-    "west_port|pin sides|apb_psel on west, planned north" \
-    "rotate_macro|macro orientation|u_bank_m3.u_macro R180" \
-    "halo_cell|macro halos|by u_gstore.u_bank_f1.u_macro" \
-    "mixed_chains|chain stitching|on clk and pclk"; do
-    IFS='|' read -r name check message <<< "$fault"
-    if make_fault "$name"; then
-        run_check "$name" "$out/$name.odb"
-        expect_failure "$name" "$check" "$message"
-    fi
-done
+if [ -z "${BASE_BLOCK:-}" ]; then
+    # DATABASE FAULTS
+    for fault in \
+        "strip_macro|strip band|1 macros, 0 cells and 0 west or east pins in it" \
+        "strip_cell|strip band|0 macros, 1 cells and 0 west or east pins in it" \
+        "west_port|pin sides|apb_psel on west, planned north" \
+        "rotate_macro|macro orientation|u_bank_m3.u_macro R180" \
+        "halo_cell|macro halos|by u_gstore.u_bank_f1.u_macro" \
+        "mixed_chains|chain stitching|on clk and pclk"; do
+        IFS='|' read -r name check message <<< "$fault"
+        if make_fault "$name"; then
+            run_check "$name" "$out/$name.odb"
+            expect_failure "$name" "$check" "$message"
+        fi
+    done
 
-# SETTING FAULT
-sed 's/^set scan_chains .*/set scan_chains 7/' "flow/$block/setup.tcl" > "$out/chain_setting.tcl"
-run_check chain_setting "$database" SETUP="$out/chain_setting.tcl"
-expect_failure chain_setting "chain setting" "scan_chains 7, planned 8"
+    # SETTING FAULT
+    sed 's/^set scan_chains .*/set scan_chains 7/' "flow/$block/setup.tcl" > "$out/chain_setting.tcl"
+    run_check chain_setting "$database" SETUP="$out/chain_setting.tcl"
+    expect_failure chain_setting "chain setting" "scan_chains 7, planned 8"
 
-sed 's/^set frozen_cell_area .*/set frozen_cell_area 700000/' "flow/$block/setup.tcl" > "$out/area_setting.tcl"
-run_check area_setting "$database" SETUP="$out/area_setting.tcl"
-expect_failure area_setting "utilization outline" "from 700000 um2 of cells at RTL freeze"
+    sed 's/^set frozen_cell_area .*/set frozen_cell_area 700000/' "flow/$block/setup.tcl" > "$out/area_setting.tcl"
+    run_check area_setting "$database" SETUP="$out/area_setting.tcl"
+    expect_failure area_setting "utilization outline" "from 700000 um2 of cells at RTL freeze"
+
+else
+    # REVISION B
+    # B's setting gives its outline, which the check compares with the database
+    sed 's/^set die_area .*/set die_area {0 143.64 2333.76 1666.98}/' "flow/$block/setup.tcl" > "$out/outline_setting.tcl"
+    run_check outline_setting "$database" SETUP="$out/outline_setting.tcl"
+    expect_failure outline_setting "utilization outline" "die and core differ from the setting"
+fi
 
 # UNREADABLE INPUT
 run_check missing_database "$out/no_such.odb"

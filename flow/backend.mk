@@ -1,6 +1,6 @@
 # Back-end stages, from the placed database to the GDS. Each reads the database of the stage before it.
 
-.PHONY: scan cts global_route detail_route eco final final_timing gds check_exceptions check_sources route_picture signoff_block own_checks check_final check_clock
+.PHONY: scan cts global_route detail_route eco final final_timing gds check_exceptions check_sources check_faults_final route_picture signoff_block own_checks check_final check_clock
 
 # SCAN STITCHING
 scan: place
@@ -63,7 +63,7 @@ signoff_block: gds final_timing
 # Utilization, pin sides, strip band, macros, halos, chains and layers; clock insertion delay and the
 # balance of the port registers on the extracted wires; scan shift through every chain; reset from an
 # unknown state.
-own_checks: check_final check_clock scan_shift reset_x check_exceptions check_sources
+own_checks: check_final check_clock scan_shift reset_x check_exceptions check_sources $(if $(BASE_BLOCK),check_faults_final)
 
 check_final: final
 	$(FLOW_ENV) ODB=$(BUILD)/6_final.odb $(OPENROAD) checks/placement.tcl
@@ -82,3 +82,8 @@ check_sources: final
 	$(PYTHON) signoff/sources.py $(BUILD)/6_final.def --out $(BUILD)/reports/sources.toml
 	grep -v '^#' signoff/$(BLOCK)_sources.toml > $(BUILD)/reports/sources_committed.toml
 	grep -v '^#' $(BUILD)/reports/sources.toml | diff $(BUILD)/reports/sources_committed.toml -
+
+# Revision B's outline checks, each seen to fail on a faulty setting
+check_faults_final: final
+	env BLOCK=$(BLOCK) BASE_BLOCK=$(BASE_BLOCK) BASE_BUILD=build/$(BASE_BLOCK) THREADS=$(THREADS) \
+	    checks/faults.sh $(BUILD)/6_final.odb
