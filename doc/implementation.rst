@@ -291,21 +291,30 @@ repaired with the slow and fast corners loaded, hold with a 50 ps margin.
 In ``r19`` the routed wires, extracted and read with the slow corner's
 capacitance scale, put the ``clk`` registers between 1.315 and 2.372 ns
 (mean 1.996 ns) and the ``pclk`` registers between 0.834 and 0.861 ns. The
-gated registers arrive up to about 1 ns before the ungated ones, and hold
-repair absorbs that skew. The receiver and the sink are balanced to the
-mean arrival, so the ECO gives each leaf net whose port registers arrive
-more than 0.2 ns before it a buffer in their clock pins (two registers in
-``r19``, which then lie within 0.25 ns of the mean). Global routing
-estimates these arrivals about 0.6 ns later than extraction does.
+gated and the ungated registers had nearly the same mean (1.99 and 1.93 ns
+with sign-off's Liberty), and the spread lay within both groups, from the
+padding trim and the region subtrees. The tree stage therefore ends with a
+balance step. From the clock port down, the highest subtree whose registers
+all arrive more than 0.4 ns before the latest register gets a buffer at its
+top, so long as none of its registers would then pass the latest one, for up
+to eight rounds. The receiver and the sink are balanced to the mean arrival,
+so the ECO gives each leaf net whose port registers arrive more than 0.2 ns
+before it a buffer in their clock pins. Global routing estimates these
+arrivals about 0.6 ns later than extraction does.
 
 Routing
 -------
 
 Global routing uses Metal1 to Metal5 and keeps 0.2 of Metal3 and Metal5 and
-0.3 of the other layers for the detailed router. It only routes. Timing was
-repaired after the tree, and a repair on the global-route parasitics ended
-in GRT-0232 in ``r11``. Detailed routing places the fill first and repairs
-antennas with ``sg13g2_antennanp`` diodes, up to three rounds.
+0.3 of the other layers for the detailed router. No vertical signal layer
+crosses an SRAM, so a net with pins above and below one is routed around
+it, and the placement estimate misses the detour. Of the 241 nets over the
+flow's slew or load limit in ``r19``'s routed database, 162 had pins on both
+sides of a macro and 43 more drove SRAM inputs. The stage therefore repairs
+slew, load, setup (0.05 ns in hand) and hold (0.05 ns) on the global routes,
+with each corner's layer capacitance scaled as the extraction corners are,
+and routes the touched nets again. Detailed routing places the fill first
+and repairs antennas with ``sg13g2_antennanp`` diodes, up to three rounds.
 
 The ECO stage (``flow/lib/eco.tcl``) then reads the routed wires extracted
 in a session of its own, because extraction drops the router's patches from
@@ -319,6 +328,15 @@ and the final reports read each corner with sign-off's capacitance scale
 worse, since the nets it routes again take new paths, so each round's
 database is kept and the best one, by slack misses first and slew or load
 violations second, becomes the result.
+
+The final stage times the database once for each mode and corner, each in a
+session of its own in which the mode's SDC is read after the extracted wires,
+since the port delays count from the clock arrival that the wires decide.
+Each is timed twice: with the kit's cell Liberty (revision 0.1.4), which the
+flow repairs with, and with the flow platform's copy (revision 0.1.3), which
+sign-off reads. On ``r19`` the platform figures equal sign-off's within 1 ps
+in all twelve cases, and the kit's read 0.232 ns less setup slack at the slow
+corner, so the flow repairs with that much in hand.
 
 Constraints
 -----------
@@ -334,7 +352,12 @@ a budget. The flow reads the functional SDC with ``scan_en`` and
 ``test_mode`` free and timed as ``clk`` inputs from the mean clock arrival,
 so that port buffering and repair reach the clock gates' test inputs, the
 reset bypass and the shift paths. Timed from the clock edge, hold repair
-delayed ``scan_en`` by 1.8 ns in ``r13`` and broke its setup.
+delayed ``scan_en`` by 1.8 ns in ``r13`` and broke its setup. Both sign-off
+modes hold ``scan_en`` constant, and it changes only between shift and
+capture, so the flow bounds its paths by the 40 ns shift period. Under the
+7 ns period its paths to the test enables of two clock gate copies, which sit
+about a nanosecond up the tree, failed by 1.01 and 1.24 ns after ``r19``'s
+first two ECO rounds, a figure that no sign-off mode counts.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -418,7 +441,13 @@ Flow
 
 ``make`` runs the stages through ``flow/lib/stage.sh``, which keeps a key of
 the inputs' content beside each database and reruns a stage only when that
-key changes. Every stage runs at 8 threads.
+key changes. Every stage runs at 8 threads. The scripts in ``flow/lib`` are
+the same for every block, and each block has four files of its own in
+``flow/BLOCK``: ``setup.tcl`` (kit, outline, placement, scan, corners and
+routing settings, read by every stage), ``floorplan.tcl``, ``clock.tcl``
+(tree, gate subtrees, balance and macro taps, read by the tree stage) and
+``eco.tcl`` (rounds, margins, macro pin buffers and port register clocks,
+read by the ECO).
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +485,9 @@ key changes. Every stage runs at 8 threads.
    * - final database, DEF, netlist, SPEF, reports
      - ``flow/lib/final.tcl``
      - ``6_final.odb``
+   * - final timing, one session for each mode and corner
+     - ``flow/lib/timing_report.tcl``
+     - ``reports/final_corners.txt``
    * - GDS (KLayout)
      - ``flow/lib/gds.py``
      - ``6_final.gds``

@@ -1,5 +1,5 @@
-# Hand-off views of a routed revision, from the final files in $(BUILD). No flow stage runs here, so the
-# views of a finished build are made with: make views BLOCK=aml_b BUILD=build/aml_b
+# Hand-off views of a routed revision, from the final files in $(BUILD). views_block runs no flow stage,
+# so the views of a finished build are made with: make views_block BLOCK=aml_b BUILD=build/aml_b
 VIEWS     ?= build/views/$(BLOCK)
 # Both revisions are the same cell, so the chip's netlist, LEF and GDS agree whichever one it takes
 CELL      := $(DESIGN)
@@ -27,11 +27,16 @@ VIEW_LIBERTY := $(addprefix views_liberty_,$(VIEW_CORNERS))
 VIEW_SPEF    := $(addprefix views_spef_,$(VIEW_CORNERS))
 VIEW_SDC     := $(addprefix views_sdc_,func shift)
 
-.PHONY: views views_gds views_lef views_netlist views_pins views_model_sdc views_check views_faults \
+.PHONY: views views_block views_gds views_lef views_netlist views_pins views_model_sdc views_check views_faults \
     $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_SDC)
 
 # The committed pin table of the revision must equal the one just built
-views: views_gds views_lef $(VIEW_LIBERTY) views_netlist $(VIEW_SPEF) $(VIEW_SDC) views_pins
+# BOTH REVISIONS
+views: revisions
+	$(MAKE) --no-print-directory views_block BLOCK=aml
+	$(MAKE) --no-print-directory views_block BLOCK=aml_b
+
+views_block: views_gds views_lef $(VIEW_LIBERTY) views_netlist $(VIEW_SPEF) $(VIEW_SDC) views_pins
 	$(VIEWS_CHECK) --views $(VIEWS)
 	cmp views/$(BLOCK)_pins.csv $(VIEWS)/$(CELL)_pins.csv
 
