@@ -19,7 +19,9 @@ set clock_gate_trees      1                  ;# own short subtree under each clo
 set clock_gate_cell       sg13g2_slgcp_1
 
 # BALANCE
-set clock_balance_window  0.4                 ;# ns below the latest register arrival, 0 leaves the tree as built
+# In r20 a window of 0.4 ns narrowed the clk spread from 1.06 to 0.76 ns but put the latest register at
+# 3.092 ns, over the 3.0 ns cap, and hold buffers rose from 520 to 868, so the tree is left as built.
+set clock_balance_window  0                  ;# ns below the latest register arrival, 0 leaves the tree as built
 set clock_balance_step    0.12               ;# ns, about one balance buffer at the slow corner
 set clock_balance_rounds  8
 set clock_balance_buffer  sg13g2_buf_4

@@ -1,6 +1,7 @@
 # ROUNDS
 # The ECO reads each corner with sign-off's capacitance scale, so a small margin is enough
-set eco_rounds        3                      ;# timing and electrical repair rounds on the routed database
+# With the repair at global route, r20's first round was its best, and two more left it worse
+set eco_rounds        1                      ;# timing and electrical repair rounds on the routed database
 set setup_margin      0.05                   ;# ns
 set eco_hold_margin   0.05                   ;# ns
 
