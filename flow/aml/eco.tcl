@@ -8,7 +8,14 @@ set eco_hold_margin   0.05                   ;# ns
 # MACRO PINS
 set macro_pin_buffer  sg13g2_buf_4
 set macro_pin_limits  {0.5952 0.064}         ;# ns and pF, the SRAM views' pin limits at the slow corner
+# r21's one round left two template SRAM data pins at 0.610 and 0.603 ns, so more pins get a buffer
+set macro_pin_margin  0.7                    ;# share of the pin limits above which a pin is buffered
 
 # PORT REGISTER CLOCKS
 set port_clock_advance 0.20                  ;# ns before the mean arrival
 set port_clock_buffer  sg13g2_buf_2
+set port_gate_cell     sg13g2_slgcp_1         ;# the clock gate cell of clock.tcl
+set port_gate_radius   400                    ;# um from a late gate to its new tree net
+set port_gate_fanout   8                      ;# loads a tree net may have, Liberty's fanout limit
+set port_gate_share    0.5                    ;# share of a gate's registers that must be late port registers to move it
+set port_clock_skip    {rst_n presetn scan_en test_mode}   ;# inputs without port registers of their own

@@ -66,10 +66,10 @@ proc net_pins {} {
 # MACRO PIN DRIVE
 # The resizer judges slew at the driver, but the SRAM inputs have a tighter limit of their own at the
 # far end of long channel wires, and an SRAM output cannot be resized. Every macro pin over its slew
-# or load limit, with a fifth in hand for sign-off's pessimistic extraction, gets a buffer beside it.
+# or load limit, with macro_pin_margin of it in hand, gets a buffer beside it.
 proc macro_pins_over {} {
-    set_max_transition [expr {0.8 * [lindex $::macro_pin_limits 0]}] [current_design]
-    set_max_capacitance [expr {0.8 * [lindex $::macro_pin_limits 1]}] [current_design]
+    set_max_transition [expr {$::macro_pin_margin * [lindex $::macro_pin_limits 0]}] [current_design]
+    set_max_capacitance [expr {$::macro_pin_margin * [lindex $::macro_pin_limits 1]}] [current_design]
     sta::with_output_to_variable text {
         report_check_types -max_slew -max_capacitance -violators
     }
@@ -111,30 +111,236 @@ proc buffer_macro_pins {} {
 # PORT REGISTER CLOCKS
 # The receiver and the sink are balanced to the mean clk arrival, so the registers behind the pixel
 # inputs and ahead of the result outputs must arrive near it. The gated subtrees make some of them
-# early, and each leaf net's early port registers get one buffer in their clock pins.
-
-proc early_port_registers {} {
-    lassign [spread [lindex [register_clock_arrivals clk] 0]] low mean high
+# early, and each leaf net's early port registers get one buffer in their clock pins. Where a clock
+# gate's port registers arrive late, the gate's clock input moves to an earlier net of the tree.
+proc port_register_clock_pins {} {
     set pins {}
-    foreach path_end [find_timing_paths -from [get_ports pix_*] -path_delay max -group_path_count 100000 \
+    set inputs [lmap port [all_inputs] {
+        expr {[get_full_name $port] in $::port_clock_skip ? [continue] : $port}
+    }]
+    foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
         -endpoint_path_count 1 -unique_paths_to_endpoint] {
         foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $path_end endpoint]] -filter "is_clock == 1"] {
             dict set pins [get_full_name $pin] $pin
         }
     }
-    foreach path_end [find_timing_paths -to [get_ports res_*] -path_delay max -group_path_count 100000 \
+    foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
         -endpoint_path_count 1 -unique_paths_to_endpoint] {
         foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $path_end startpoint]] -filter "is_clock == 1"] {
             dict set pins [get_full_name $pin] $pin
         }
     }
+    return $pins
+}
+
+proc clk_port_register_pins {} {
+    set clk_pins {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        dict set clk_pins [get_full_name $pin] 1
+    }
+    set pins {}
+    dict for {name pin} [port_register_clock_pins] {
+        if {[dict exists $clk_pins $name]} {
+            dict set pins $name $pin
+        }
+    }
+    return $pins
+}
+
+proc early_port_registers {} {
+    lassign [spread [lindex [register_clock_arrivals clk] 0]] low mean high
     set early {}
-    dict for {name pin} $pins {
+    dict for {name pin} [clk_port_register_pins] {
         if {[get_property $pin arrival_max_rise] < $mean - $::port_clock_advance} {
             dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
         }
     }
     return $early
+}
+
+# The clock gate above a register's clock pin, through the buffers of its subtree
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    for {set hops 0} {$net ne "NULL" && $hops < 8} {incr hops} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[[$driver getMaster] getName] eq $::port_gate_cell} {
+            return $driver
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc sta_pin {inst pin} {
+    return [get_pins "[string map {\[ \\[ \] \\]} [$inst getName]]/$pin"]
+}
+
+# Late port registers by the gate above them. A gate that clocks few of them besides other registers
+# stays, and those registers move up their own subtree instead.
+proc late_port_registers {} {
+    lassign [spread [lindex [register_clock_arrivals clk] 0]] low mean high
+    set late {}
+    dict for {name pin} [clk_port_register_pins] {
+        set lateness [expr {[get_property $pin arrival_max_rise] - $mean}]
+        if {$lateness > $::port_clock_advance} {
+            dict set late $name [list $pin $lateness]
+        }
+    }
+    return $late
+}
+
+proc late_port_gates {late} {
+    set gates {}
+    dict for {name entry} $late {
+        lassign $entry pin lateness
+        set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
+        if {$gate ne ""} {
+            dict lappend gates [$gate getName] $lateness
+        }
+    }
+    set whole {}
+    dict for {gate_name latenesses} $gates {
+        set gate [[ord::get_db_block] findInst $gate_name]
+        if {[llength $latenesses] >= $::port_gate_share * [llength [gate_registers $gate]]} {
+            dict set whole $gate_name $latenesses
+        }
+    }
+    return $whole
+}
+
+proc gate_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend registers $inst
+            }
+        }
+    }
+    return $registers
+}
+
+# A late port register that its gate does not carry moves its clock pin up its own subtree, to the net
+# of the buffer above whose arrival takes it closest to the mean, never past a gate and never onto a
+# net with a full load.
+proc raise_late_registers {late moved_gates} {
+    lassign [spread [lindex [register_clock_arrivals clk] 0]] low mean high
+    set raised 0
+    dict for {name entry} $late {
+        lassign $entry pin lateness
+        set iterm [sta::sta_to_db_pin $pin]
+        set gate [clock_gate_of $iterm]
+        if {$gate ne "" && [$gate getName] in $moved_gates} {
+            continue
+        }
+        set best ""
+        set best_error $lateness
+        set net [$iterm getNet]
+        for {set hops 0} {$hops < 3} {incr hops} {
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+            set arrival [get_property [sta_pin $driver A] arrival_max_rise]
+            set error [expr {abs($arrival + 0.05 - $mean)}]
+            if {[llength [$net getITerms]] - 1 < $::port_gate_fanout && $error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best eq ""} {
+            utl::warn FLW 88 [format "no net up the subtree of %s, %.3f ns late" $name $lateness]
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr raised
+    }
+    utl::info FLW 89 "$raised late port registers moved up their subtree"
+}
+
+# Each late gate takes the ungated tree net, within port_gate_radius and with a free load, whose
+# arrival moves the mean of its port registers closest to the mean of all registers. The wire to the
+# net is counted at 0.2 ns a millimetre.
+proc retap_late_gates {late} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] - 1 >= $::port_gate_fanout} {
+            continue
+        }
+        lappend taps [list $inst $net [get_property [sta_pin $inst X] arrival_max_rise]]
+    }
+    set moved 0
+    dict for {gate_name latenesses} $late {
+        set gate [$block findInst $gate_name]
+        set shift [expr {[tcl::mathop::+ {*}$latenesses] / [llength $latenesses]}]
+        set clock_pin [$gate findITerm CLK]
+        set now [get_property [sta_pin $gate CLK] arrival_max_rise]
+        set target [expr {$now - $shift}]
+        lassign [$gate getLocation] gx gy
+        set best ""
+        set best_error Inf
+        foreach tap $taps {
+            lassign $tap inst net arrival
+            if {$net eq [$clock_pin getNet]} {
+                continue
+            }
+            lassign [$inst getLocation] tx ty
+            set length [expr {(abs($tx - $gx) + abs($ty - $gy)) / double($dbu)}]
+            if {$length > $::port_gate_radius} {
+                continue
+            }
+            set error [expr {abs($arrival + 0.0002 * $length - $target)}]
+            if {$error < $best_error} {
+                set best $tap
+                set best_error $error
+            }
+        }
+        if {$best eq "" || $best_error >= $shift} {
+            utl::warn FLW 86 [format "no earlier tree net within %.0f um for %s, %.3f ns late" \
+                $::port_gate_radius $gate_name $shift]
+            continue
+        }
+        lassign $best inst net arrival
+        $clock_pin disconnect
+        $clock_pin connect $net
+        utl::info FLW 87 [format "%s (port registers %.3f ns late) moved to %s at %.3f ns, from %.3f ns" \
+            $gate_name $shift [$inst getName] $arrival $now]
+        incr moved
+    }
+    return $moved
 }
 
 proc buffer_port_clocks {early} {
@@ -166,14 +372,17 @@ set electrical [electrical_violations]
 utl::info FLW 80 [format "routed: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew or load violations" \
     $setup $hold $electrical]
 set early_ports [early_port_registers]
+set late_ports [late_port_registers]
+set late_gates [late_port_gates $late_ports]
 set best_round 0
 set best_score [round_score $setup $hold $electrical]
-if {[dict size $early_ports]} {
+if {[dict size $early_ports] || [dict size $late_ports]} {
     # The routed database lacks the port clock buffers, so it cannot be the result
     set best_score {-Inf 0}
 }
 set rounds 0
-while {$rounds < $eco_rounds && ($setup < 0 || $hold < 0 || $electrical > 0 || ($rounds == 0 && [dict size $early_ports]))} {
+while {$rounds < $eco_rounds && ($setup < 0 || $hold < 0 || $electrical > 0
+    || ($rounds == 0 && ([dict size $early_ports] || [dict size $late_ports])))} {
     incr rounds
     set before [cell_states]
     set before_pins [net_pins]
@@ -181,6 +390,10 @@ while {$rounds < $eco_rounds && ($setup < 0 || $hold < 0 || $electrical > 0 || (
     global_route -start_incremental
     if {$rounds == 1 && [dict size $early_ports]} {
         buffer_port_clocks $early_ports
+    }
+    if {$rounds == 1 && [dict size $late_ports]} {
+        retap_late_gates $late_gates
+        raise_late_registers $late_ports [dict keys $late_gates]
     }
     buffer_macro_pins
     repair_design
