@@ -192,3 +192,75 @@ markers. Cell area is without fill.
      - 0
      - 746,203
      - ``r18_r19_signoff.rst``
+   * - t1
+     - global route (trial)
+     - -0.701
+     - -15.694
+     - -0.251
+     - 0
+     - n/a
+     - 739,372
+     - ``r20_closure.rst``
+   * - t2
+     - global route (trial)
+     - -0.701
+     - -15.791
+     - -0.145
+     - 0
+     - n/a
+     - 738,033
+     - ``r20_closure.rst``
+   * - t3
+     - global route (trial)
+     - -0.858 (scaled)
+     - -12.786
+     - +0.009
+     - 0
+     - n/a
+     - 748,997
+     - ``r20_closure.rst``
+   * - t4
+     - global route (trial)
+     - -0.701
+     - -17.821
+     - -0.268
+     - 0
+     - n/a
+     - 740,865
+     - ``r20_closure.rst``
+   * - r20a
+     - global route, stopped
+     - -0.275 (scaled)
+     - -0.879
+     - -0.039
+     - 0
+     - n/a
+     - 745,962
+     - ``r20_closure.rst``
+   * - r20
+     - final timing, sign-off stopped
+     - +0.185 (sign-off Liberty)
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 760,595
+     - ``r20_closure.rst``
+   * - r21
+     - sign-off, A and B
+     - +0.093 (sign-off)
+     - 0 (sign-off)
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - 758,904
+     - ``r20_closure.rst``
+   * - r22
+     - sign-off, A and B
+     - +0.053 (sign-off)
+     - 0 (sign-off)
+     - +0.055 (sign-off)
+     - 0
+     - 0
+     - 760,674
+     - ``r20_closure.rst``
