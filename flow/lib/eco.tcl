@@ -242,7 +242,9 @@ proc gate_registers {gate} {
 
 # A late port register that its gate does not carry moves its clock pin up its own subtree, to the net
 # of the buffer above whose arrival takes it closest to the mean, never past a gate and never onto a
-# net with a full load.
+# net with a full load. The net must be driven by a tree buffer: a gate's own output net is driven by
+# the gate cell, whose drive is the smallest, and in r22 two registers moved onto such a net had a
+# clock slew of 150.83 ps at the typical corner in sign-off (limit 150).
 proc raise_late_registers {late moved_gates} {
     lassign [spread [lindex [register_clock_arrivals clk] 0]] low mean high
     set raised 0
@@ -267,6 +269,15 @@ proc raise_late_registers {late moved_gates} {
                 break
             }
             set net [[$driver findITerm A] getNet]
+            set above ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set above [[$candidate getInst] getMaster]
+                }
+            }
+            if {$above eq "" || ![string match sg13g2_buf_* [$above getName]]} {
+                break
+            }
             set arrival [get_property [sta_pin $driver A] arrival_max_rise]
             set error [expr {abs($arrival + 0.05 - $mean)}]
             if {[llength [$net getITerms]] - 1 < $::port_gate_fanout && $error < $best_error} {
@@ -278,6 +289,8 @@ proc raise_late_registers {late moved_gates} {
             utl::warn FLW 88 [format "no net up the subtree of %s, %.3f ns late" $name $lateness]
             continue
         }
+        utl::info FLW 92 [format "%s (%.3f ns late) moved from %s to %s" \
+            $name $lateness [[$iterm getNet] getName] [$best getName]]
         $iterm disconnect
         $iterm connect $best
         incr raised
