@@ -10,6 +10,9 @@ set macro_pin_buffer  sg13g2_buf_4
 set macro_pin_limits  {0.5952 0.064}         ;# ns and pF, the SRAM views' pin limits at the slow corner
 # r21's one round left two template SRAM data pins at 0.610 and 0.603 ns, so more pins get a buffer
 set macro_pin_margin  0.7                    ;# share of the pin limits above which a pin is buffered
+# r23's round rerouted the wire of a pin it had left at 62% of its slew limit to 100.05%, so the pins are
+# measured again after the last round, and those over this share get a buffer
+set macro_pin_final_margin 0.9
 
 # PORT REGISTER CLOCKS
 set port_clock_advance 0.20                  ;# ns before the mean arrival

@@ -67,9 +67,9 @@ proc net_pins {} {
 # The resizer judges slew at the driver, but the SRAM inputs have a tighter limit of their own at the
 # far end of long channel wires, and an SRAM output cannot be resized. Every macro pin over its slew
 # or load limit, with macro_pin_margin of it in hand, gets a buffer beside it.
-proc macro_pins_over {} {
-    set_max_transition [expr {$::macro_pin_margin * [lindex $::macro_pin_limits 0]}] [current_design]
-    set_max_capacitance [expr {$::macro_pin_margin * [lindex $::macro_pin_limits 1]}] [current_design]
+proc macro_pins_over {margin} {
+    set_max_transition [expr {$margin * [lindex $::macro_pin_limits 0]}] [current_design]
+    set_max_capacitance [expr {$margin * [lindex $::macro_pin_limits 1]}] [current_design]
     sta::with_output_to_variable text {
         report_check_types -max_slew -max_capacitance -violators
     }
@@ -90,9 +90,8 @@ proc macro_pins_over {} {
     return $pins
 }
 
-proc buffer_macro_pins {} {
+proc buffer_macro_pins {pins} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set pins [macro_pins_over]
     dict for {name iterm} $pins {
         lassign [$iterm getAvgXY] found x y
         set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
@@ -379,6 +378,54 @@ proc better {first second} {
     return [expr {$electrical_first > $electrical_second}]
 }
 
+# A net is routed again where one of its cells was added, moved or resized, or where its pins
+# changed because the repair removed or inserted a cell on it. The caller has taken the fill out and
+# started incremental global routing.
+proc reroute_changes {before before_pins label} {
+    global build fill_cells antenna_rounds antenna_diode antenna_margin
+    set block [ord::get_db_block]
+    set touched {}
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name pins} [net_pins] {
+        if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
+            dict set touched $name [$block findNet $name]
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    utl::info FLW 81 "$label: $changed cells added, moved or resized, [dict size $touched] nets rerouted"
+    global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    # The rerouted nets get the same antenna repair as the first route
+    for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+        remove_fillers
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        filler_placement $fill_cells
+        global_connect
+        detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+    }
+}
+
 read_routed_parasitics
 lassign [worst_slacks] setup hold
 set electrical [electrical_violations]
@@ -408,54 +455,12 @@ while {$rounds < $eco_rounds && ($setup < 0 || $hold < 0 || $electrical > 0
         retap_late_gates $late_gates
         raise_late_registers $late_ports [dict keys $late_gates]
     }
-    buffer_macro_pins
+    buffer_macro_pins [macro_pins_over $macro_pin_margin]
     repair_design
     repair_timing -setup -setup_margin $setup_margin -verbose
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
     detailed_placement
-    set block [ord::get_db_block]
-    # A net is routed again where one of its cells was added, moved or resized, or where its pins
-    # changed because the repair removed or inserted a cell on it.
-    set touched {}
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-            continue
-        }
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    dict for {name pins} [net_pins] {
-        if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
-            dict set touched $name [$block findNet $name]
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    utl::info FLW 81 "ECO round $rounds: $changed cells added, moved or resized, [dict size $touched] nets rerouted"
-    global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-    filler_placement $fill_cells
-    global_connect
-    # The rerouted nets get the same antenna repair as the first route
-    for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-        remove_fillers
-        repair_antennas $antenna_diode -ratio_margin $antenna_margin
-        filler_placement $fill_cells
-        global_connect
-        detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-    }
+    reroute_changes $before $before_pins "ECO round $rounds"
     read_routed_parasitics
     lassign [worst_slacks] setup hold
     set electrical [electrical_violations]
@@ -472,6 +477,38 @@ while {$rounds < $eco_rounds && ($setup < 0 || $hold < 0 || $electrical > 0
 }
 if {!$rounds} {
     utl::info FLW 82 "no timing ECO needed"
+}
+
+# MACRO PIN PASS
+# A round's routing can lengthen a macro pin's net that the round did not touch: in r23 the wire of
+# u_template.u_tpl_sram.u_macro/A_DIN[42] grew from 0.06 to 0.13 pF and its slew from 0.371 to
+# 0.596 ns at the slow corner (limit 0.5952), with no buffer, since it had been under the round's
+# margin. Every macro pin over macro_pin_final_margin of its limits after the last round gets a
+# buffer, and only the nets that this changes are routed again.
+if {$rounds && $best_round == $rounds} {
+    set pins [macro_pins_over $macro_pin_final_margin]
+    if {[dict size $pins]} {
+        set before [cell_states]
+        set before_pins [net_pins]
+        remove_fillers
+        global_route -start_incremental
+        buffer_macro_pins $pins
+        detailed_placement
+        reroute_changes $before $before_pins "macro pin pass"
+        read_routed_parasitics
+        lassign [worst_slacks] setup hold
+        set electrical [electrical_violations]
+        utl::info FLW 80 [format "after the macro pin pass: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew or load violations" \
+            $setup $hold $electrical]
+        set left [macro_pins_over $macro_pin_final_margin]
+        if {[dict size $left]} {
+            utl::warn FLW 93 "[dict size $left] macro pins still over $macro_pin_final_margin of their limits: [dict keys $left]"
+        }
+    } else {
+        utl::info FLW 94 "no macro pin over $macro_pin_final_margin of its limits after the last round"
+    }
+} elseif {$rounds} {
+    utl::warn FLW 95 "the macro pin pass is left out, since round $best_round and not the last one is kept"
 }
 check_antennas -report_file $build/reports/eco_antennas.rpt
 check_placement -verbose
