@@ -293,14 +293,27 @@ capacitance scale, put the ``clk`` registers between 1.315 and 2.372 ns
 (mean 1.996 ns) and the ``pclk`` registers between 0.834 and 0.861 ns. The
 gated and the ungated registers had nearly the same mean (1.99 and 1.93 ns
 with sign-off's Liberty), and the spread lay within both groups, from the
-padding trim and the region subtrees. The tree stage therefore ends with a
-balance step. From the clock port down, the highest subtree whose registers
-all arrive more than 0.4 ns before the latest register gets a buffer at its
-top, so long as none of its registers would then pass the latest one, for up
-to eight rounds. The receiver and the sink are balanced to the mean arrival,
-so the ECO gives each leaf net whose port registers arrive more than 0.2 ns
-before it a buffer in their clock pins. Global routing estimates these
-arrivals about 0.6 ns later than extraction does.
+padding trim and the region subtrees. A balance step at the end of the tree
+stage (``clock_balance_window`` in ``flow/aml/clock.tcl``) gives the highest
+subtree whose registers all arrive more than the window before the latest
+register a buffer at its top. With a window of 0.4 ns in ``r20`` it narrowed
+the spread to 0.76 ns but put the insertion delay at 3.092 ns, over the
+3.0 ns limit, and took 868 hold buffers, so the window is 0 and the step
+does nothing (``runs/r20_closure.rst``).
+
+The receiver and the sink are balanced to the mean arrival, so the ECO
+works on the port registers of every data port (``port_clock_skip`` lists
+the inputs that have none). Each leaf net whose port registers arrive more
+than 0.2 ns before the mean gets a buffer in their clock pins. A clock gate
+at least half of whose registers are port registers more than 0.2 ns late
+moves its clock input to an earlier ungated tree net within 400 um. Every
+other late port register moves its clock pin up its own subtree, to the
+input net of a tree buffer above it whose arrival takes it closest to the
+mean, with fewer than eight loads on that net. The net must be driven by a
+tree buffer, never by a clock gate cell: in ``r22`` two registers moved onto
+a gate's own output net had a clock slew of 150.83 ps at the typical corner
+(limit 150). Global routing estimates these arrivals about 0.6 ns later than
+extraction does, so this is done on the routed wires.
 
 Routing
 -------
@@ -318,16 +331,23 @@ and repairs antennas with ``sg13g2_antennanp`` diodes, up to three rounds.
 
 The ECO stage (``flow/lib/eco.tcl``) then reads the routed wires extracted
 in a session of its own, because extraction drops the router's patches from
-the database it works on. While setup, hold, slew or load limits fail, up to
-three rounds each take out the fill, buffer every SRAM pin that is within a
-fifth of its slew or load limit, repair design rules, setup (0.05 ns in
-hand) and hold, legalize, destroy the wires of every net whose cells or pins
-changed, and route those nets again with the same antenna repair. The ECO
-and the final reports read each corner with sign-off's capacitance scale
-(1.12 at the slow corner, 0.88 at the fast one). A round can leave timing
-worse, since the nets it routes again take new paths, so each round's
-database is kept and the best one, by slack misses first and slew or load
-violations second, becomes the result.
+the database it works on. One round (``eco_rounds``) takes out the fill,
+makes the port register moves above, buffers every SRAM pin over 70% of its
+slew or load limit (``macro_pin_margin``), repairs design rules, setup
+(0.05 ns in hand) and hold (0.05 ns), legalizes, destroys the wires of every
+net whose cells or pins changed, and routes those nets again with the same
+antenna repair. The ECO and the final reports read each corner with
+sign-off's capacitance scale (1.12 at the slow corner, 0.88 at the fast one).
+A round can leave timing worse, since the nets it routes again take new
+paths, so each round's database is kept and the best one, by slack misses
+first and slew or load violations second, becomes the result; in ``r20``
+the first round was the best of three. The router can also lengthen a net
+that the round did not touch: in ``r23`` the wire of an SRAM data pin that
+had been at 62% of its slew limit grew from 0.06 to 0.13 pF, and the pin
+reached 0.5955 ns against 0.5952. A last pass therefore measures every
+SRAM pin again and buffers those over 90% of their limits
+(``macro_pin_final_margin``), routing again only the nets that this changes
+(2 pins, 7 nets in ``r25``).
 
 The final stage times the database once for each mode and corner, each in a
 session of its own in which the mode's SDC is read after the extracted wires,
