@@ -104,11 +104,11 @@ sink and the APB master must be clocked at that arrival:
    :header-rows: 1
 
    * - clock
-     - register arrival, slow corner (``r22``)
+     - register arrival, slow corner (``r25``)
      - mean
    * - ``clk``
-     - 1.440 to 2.780 ns
-     - 2.063 ns
+     - 1.440 to 2.652 ns
+     - 2.061 ns
    * - ``pclk``
      - 0.840 to 0.866 ns
      - 0.851 ns
@@ -117,7 +117,9 @@ Both revisions have the same trees and the same figures. They were
 measured by ``checks/clock_tree.tcl`` with 1.12 times the extracted
 capacitance and the kit's Liberty.
 
-SRAM clock pins are clocked about 0.5 ns ahead of the mean register arrival.
+The SRAM clock pins arrive at 1.465 to 1.649 ns at the slow corner in ``r25``
+(sign-off's extracted wires, the kit's Liberty), 0.4 to 0.6 ns ahead of the
+mean register arrival above.
 
 Port budgets
 ------------
@@ -173,7 +175,7 @@ Scan
 Eight chains are stitched by location: ``scan_in[6:0]`` to ``scan_out[6:0]``
 on ``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``pclk``, 5,307 flops in
 all (745 or 746 on each ``clk`` chain and 89 on the ``pclk`` chain in
-``r22``). ``scan_en`` = 1 shifts, and ``test_mode`` = 1 routes
+``r25``). ``scan_en`` = 1 shifts, and ``test_mode`` = 1 routes
 both resets around their synchronizers and lets ``scan_en`` open every clock
 gate. Sign-off's shift mode holds both at 1 with both clocks at 40 ns, and
 functional mode holds both at 0.

@@ -264,3 +264,30 @@ markers. Cell area is without fill.
      - 0
      - 760,674
      - ``r20_closure.rst``
+   * - r23
+     - sign-off of A, B stopped in its ECO
+     - +0.082 (sign-off)
+     - 0 (sign-off)
+     - +0.060 (sign-off)
+     - 0
+     - 0
+     - 760,658
+     - ``r23_r26_release.rst``
+   * - r24
+     - clean clone, stopped in A's ECO
+     - -0.131 (routed, flow)
+     - n/a
+     - +0.005 (routed, flow)
+     - 0
+     - 0
+     - n/a
+     - ``r23_r26_release.rst``
+   * - r25
+     - sign-off, A and B
+     - +0.087 / +0.084 (sign-off)
+     - 0 (sign-off)
+     - +0.060 / +0.060 (sign-off)
+     - 0
+     - 0
+     - 760,687 / 761,079
+     - ``r23_r26_release.rst``
