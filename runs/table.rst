@@ -291,3 +291,12 @@ markers. Cell area is without fill.
      - 0
      - 760,687 / 761,079
      - ``r23_r26_release.rst``
+   * - r26
+     - sign-off, A and B, clean clone
+     - +0.087 / +0.084 (sign-off)
+     - 0 (sign-off)
+     - +0.060 / +0.060 (sign-off)
+     - 0
+     - 0
+     - 760,687 / 761,079
+     - ``r23_r26_release.rst``
