@@ -182,3 +182,42 @@ proc share_ties {cell port group} {
     }
     utl::info FLW 30 "$added $cell ties added, at most $group loads each"
 }
+
+# Setup repair can string dozens of fanout-1 rebuffer cells in series on a side path that it is not
+# working on, and then fail on that path, which they lengthen by up to 3 ns. Each chain of two or more
+# is removed, and the caller repairs again without buffering.
+proc remove_buffer_chains {stage} {
+    set block [ord::get_db_block]
+    set links {}
+    foreach inst [$block getInsts] {
+        if {![string match "rebuffer*" [$inst getName]] || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] == 1 && [string match "rebuffer*" [[lindex $loads 0] getName]]} {
+            dict set links [$inst getName] 1
+            dict set links [[lindex $loads 0] getName] 1
+        }
+    }
+    set names [dict keys $links]
+    utl::info FLW 133 "$stage: [llength $names] rebuffer cells in series chains"
+    if {![llength $names]} {
+        return 0
+    }
+    set before [llength [$block getInsts]]
+    remove_buffers {*}$names
+    set removed [expr {$before - [llength [$block getInsts]]}]
+    if {$removed != [llength $names]} {
+        utl::error FLW 134 "$stage: removing [llength $names] chained rebuffer cells removed $removed cells"
+    }
+    return $removed
+}

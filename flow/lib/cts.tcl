@@ -685,6 +685,9 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
 # TIMING REPAIR
 repair_design
 repair_timing -setup -verbose
+if {[remove_buffer_chains cts]} {
+    repair_timing -setup -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_connect
 detailed_placement

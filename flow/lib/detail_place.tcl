@@ -9,6 +9,9 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
+if {[remove_buffer_chains detail_place]} {
+    repair_timing -setup -setup_margin 0.05 -skip_buffering
+}
 global_connect
 
 # DETAILED PLACEMENT

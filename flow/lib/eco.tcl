@@ -458,6 +458,9 @@ while {$rounds < $eco_rounds && ($setup < 0 || $hold < 0 || $electrical > 0
     buffer_macro_pins [macro_pins_over $macro_pin_margin]
     repair_design
     repair_timing -setup -setup_margin $setup_margin -verbose
+    if {[remove_buffer_chains "ECO round $rounds"]} {
+        repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
+    }
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
     detailed_placement
     reroute_changes $before $before_pins "ECO round $rounds"

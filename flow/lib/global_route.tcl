@@ -26,6 +26,9 @@ if {$route_repair} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $route_setup_margin -verbose
+    if {[remove_buffer_chains global_route]} {
+        repair_timing -setup -setup_margin $route_setup_margin -skip_buffering -verbose
+    }
     repair_timing -hold -hold_margin $route_hold_margin -verbose
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/global_route_repair_congestion.rpt
