@@ -294,7 +294,7 @@ module aml_edgefit (
     logic [2:0]    product;                // 0..5, odd products are subtracted
     logic          for_position;           // dividing for POS, else for SLOPE
     logic          solve_pending;
-    logic          subtract;               // adder mode, set with the state it serves
+    logic          subtract;               // adder mode, on the solver clock
     logic          solver_clk;
 
     logic [17:0]   entry;
@@ -342,17 +342,21 @@ module aml_edgefit (
     // the loop through acc short. The divisions are non-restoring: a
     // negative remainder is kept and the divisor added back in the next
     // step, so the sign of a step never has to select the remainder.
-    logic dividing;
+    // The adder's mode comes from registers on the solver clock, set with
+    // the state that they serve, so no path from the state register on
+    // the free-running clock reaches the adder.
+    logic dividing;                        // OVERFLOW, DIVIDE or ROUND
+    logic shifting;                        // DIVIDE or ROUND
+    logic shift_quotient;                  // DIVIDE
     logic shift_in;
 
-    assign dividing = state == OVERFLOW || state == DIVIDE || state == ROUND;
-    assign shift_in = (state == DIVIDE) & shreg[20];
+    assign shift_in = shift_quotient & shreg[20];
 
     always_comb begin
         add_a   = acc;
         add_b   = mcand;
         add_sub = dividing ? ~acc[47] : subtract;
-        if (state == DIVIDE || state == ROUND) begin
+        if (shifting) begin
             add_a = {acc[46:0], shift_in};
         end
         add_out = add_a + (add_b ^ {48{add_sub}}) + 48'(add_sub);
@@ -488,6 +492,78 @@ module aml_edgefit (
         endcase
     end
 
+    // SOLVER SEQUENCE
+    solver_state_t state_next;
+
+    always_comb begin
+        state_next = state;
+        case (state)
+            IDLE: begin
+                if (solve_pending && !scan_busy) begin
+                    state_next = FETCH_LOW;
+                end
+            end
+            FETCH_LOW: begin
+                state_next = entry_enabled ? FETCH_HIGH : STORE;
+            end
+            FETCH_HIGH: begin
+                state_next = LOAD;
+            end
+            LOAD: begin
+                state_next = SETUP;
+            end
+            SETUP: begin
+                state_next = MULTIPLY;
+            end
+            MULTIPLY: begin
+                if (steps == 5'd0) begin
+                    case (product)
+                        3'd1: state_next = DETERMINANT;
+                        3'd3: state_next = NUMERATOR;
+                        3'd5: state_next = NUMERATOR;
+                        default: begin
+                        end
+                    endcase
+                end
+            end
+            DETERMINANT: begin
+                state_next = acc == 48'sd0 ? STORE : MULTIPLY;
+            end
+            NUMERATOR: begin
+                state_next = MAGNITUDE;
+            end
+            MAGNITUDE: begin
+                state_next = ALIGN;
+            end
+            ALIGN: begin
+                state_next = OVERFLOW;
+            end
+            OVERFLOW: begin
+                state_next = add_out[47] ? DIVIDE : STORE;
+            end
+            DIVIDE: begin
+                if (steps == 5'd0) begin
+                    state_next = ROUND;
+                end
+            end
+            ROUND: begin
+                state_next = FINISH;
+            end
+            FINISH: begin
+                state_next = for_position || slope_limit ? STORE : INTERCEPT;
+            end
+            INTERCEPT: begin
+                state_next = MULTIPLY;
+            end
+            STORE: begin
+                state_next = segment == 4'd15 ? IDLE : FETCH_LOW;
+            end
+            default: begin
+                state_next = IDLE;
+            end
+        endcase
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state         <= IDLE;
@@ -497,10 +573,9 @@ module aml_edgefit (
             for_position  <= 1'b0;
             solve_pending <= 1'b0;
             solve_done    <= 1'b0;
-            subtract      <= 1'b1;
         end else begin
+            state      <= state_next;
             solve_done <= 1'b0;
-            subtract   <= 1'b1;
             if (solve_start) begin
                 solve_pending <= 1'b1;
             end
@@ -509,103 +584,86 @@ module aml_edgefit (
                     if (solve_pending && !scan_busy) begin
                         solve_pending <= 1'b0;
                         segment       <= 4'd0;
-                        state         <= FETCH_LOW;
                     end
                 end
                 FETCH_LOW: begin
                     for_position <= 1'b0;
-                    if (entry_enabled) begin
-                        state <= FETCH_HIGH;
-                    end else begin
-                        state <= STORE;
-                    end
-                end
-                FETCH_HIGH: begin
-                    state <= LOAD;
-                end
-                LOAD: begin
-                    state <= SETUP;
                 end
                 SETUP: begin
-                    subtract <= 1'b0;
-                    product  <= 3'd0;
+                    product <= 3'd0;
                     steps   <= 5'd16;
-                    state   <= MULTIPLY;
                 end
                 MULTIPLY: begin
                     steps <= steps - 5'd1;
-                    if (steps != 5'd0) begin
-                        subtract <= subtract;
-                    end else begin
+                    if (steps == 5'd0) begin
                         product <= product + 3'd1;
-                        case (product)
-                            3'd1: state <= DETERMINANT;
-                            3'd3: state <= NUMERATOR;
-                            3'd5: state <= NUMERATOR;
-                            default: steps <= next_steps;
-                        endcase
+                        if (product != 3'd1 && product != 3'd3 && product != 3'd5) begin
+                            steps <= next_steps;
+                        end
                     end
                 end
                 DETERMINANT: begin
-                    subtract <= 1'b0;
-                    steps    <= 5'd16;
-                    if (acc == 48'sd0) begin
-                        state <= STORE;
-                    end else begin
-                        state <= MULTIPLY;
-                    end
-                end
-                NUMERATOR: begin
-                    subtract <= acc[47];
-                    state    <= MAGNITUDE;
-                end
-                MAGNITUDE: begin
-                    state <= ALIGN;
+                    steps <= 5'd16;
                 end
                 ALIGN: begin
                     steps <= for_position ? 5'd20 : 5'd16;
-                    state <= OVERFLOW;
-                end
-                OVERFLOW: begin
-                    if (add_out[47]) begin
-                        state <= DIVIDE;
-                    end else begin
-                        state <= STORE;
-                    end
                 end
                 DIVIDE: begin
                     steps <= steps - 5'd1;
-                    if (steps == 5'd0) begin
-                        state <= ROUND;
-                    end
-                end
-                ROUND: begin
-                    state <= FINISH;
                 end
                 FINISH: begin
-                    if (for_position || slope_limit) begin
-                        state <= STORE;
-                    end else begin
+                    if (!for_position && !slope_limit) begin
                         for_position <= 1'b1;
-                        state        <= INTERCEPT;
                     end
                 end
                 INTERCEPT: begin
-                    subtract <= 1'b0;
-                    steps    <= 5'd19;
-                    state <= MULTIPLY;
+                    steps <= 5'd19;
                 end
                 STORE: begin
                     segment <= segment + 4'd1;
                     if (segment == 4'd15) begin
                         solve_done <= 1'b1;
-                        state      <= IDLE;
-                    end else begin
-                        state <= FETCH_LOW;
                     end
                 end
                 default: begin
-                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // ADDER MODE
+    // The solver clock stops only in IDLE, where every one of these holds
+    // its IDLE value, so they match the state on every solver edge.
+    always_ff @(posedge solver_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            subtract       <= 1'b1;
+            dividing       <= 1'b0;
+            shifting       <= 1'b0;
+            shift_quotient <= 1'b0;
+        end else begin
+            subtract       <= 1'b1;
+            dividing       <= state_next == OVERFLOW || state_next == DIVIDE || state_next == ROUND;
+            shifting       <= state_next == DIVIDE || state_next == ROUND;
+            shift_quotient <= state_next == DIVIDE;
+            case (state)
+                SETUP: begin
+                    subtract <= 1'b0;
+                end
+                MULTIPLY: begin
+                    if (steps != 5'd0) begin
+                        subtract <= subtract;
+                    end
+                end
+                DETERMINANT: begin
+                    subtract <= 1'b0;
+                end
+                NUMERATOR: begin
+                    subtract <= acc[47];
+                end
+                INTERCEPT: begin
+                    subtract <= 1'b0;
+                end
+                default: begin
                 end
             endcase
         end
