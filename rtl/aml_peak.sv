@@ -66,12 +66,20 @@ module aml_peak (
     end
 
     // The accumulators start the next window in the following cycle, so the scores are taken here.
-    // Candidate scores are the sum of both halves.
+    // Candidate scores are the sum of both halves. The template score of the next cycle, B of a pair
+    // or else A, is chosen ahead into its own register, so the peak compare starts at a flop.
+    logic [25:0] template_score;
+
     always_ff @(posedge clk) begin
         if (score_valid) begin
             take_a   <= score_a;
             take_b   <= score_b;
             take_sum <= 25'(score_a) + 25'(score_b);
+        end
+        if (take_valid && take_step == STEP_TEMPLATE && take_pair) begin
+            template_score <= score_valid ? score_b : take_b;
+        end else begin
+            template_score <= score_valid ? score_a : take_a;
         end
     end
 
@@ -82,7 +90,6 @@ module aml_peak (
     localparam logic [7:0] FIRST_POSITION = 8'd16;
 
     logic        template_take;
-    logic [25:0] template_score;
     logic        template_last;
     logic [7:3]  position_x;
     logic [7:3]  position_y;
@@ -92,7 +99,6 @@ module aml_peak (
     logic        grid_load;
 
     assign template_take  = (take_valid && take_step == STEP_TEMPLATE) || second_valid;
-    assign template_score = second_valid ? take_b : take_a;
     assign template_last  = second_valid ? second_end : (take_end && !take_pair);
 
     always_ff @(posedge clk or negedge rst_n) begin
