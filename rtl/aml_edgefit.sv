@@ -405,6 +405,18 @@ module aml_edgefit (
                                           : $signed({2'b00, best_x}) + $signed({{2{entry[7]}}, entry[7:0]});
     assign base            = {{6{origin_held[9]}}, origin_held, 8'd0};
 
+    // OVERFLOW TEST
+    // The first step of a division is tried in ALIGN with an adder of its own, so the branch out of
+    // OVERFLOW reads a register and not the shared adder, whose clock is gated apart from the state's.
+    logic signed [47:0] aligned;
+    logic               aligned_sub;
+    logic [47:0]        overflow_sum;
+    logic               quotient_fits;
+
+    assign aligned      = for_position ? acc >>> 13 : acc >>> 9;
+    assign aligned_sub  = ~aligned[47];
+    assign overflow_sum = aligned + (48'(det) ^ {48{aligned_sub}}) + 48'(aligned_sub);
+
     always_ff @(posedge solver_clk) begin
         case (state)
             FETCH_LOW: begin
@@ -454,18 +466,18 @@ module aml_edgefit (
                 negative <= numer[47];
             end
             ALIGN: begin
-                mcand <= 48'(det);
+                mcand         <= 48'(det);
+                acc           <= aligned;
+                quotient_fits <= overflow_sum[47];
                 if (for_position) begin
-                    acc   <= acc >>> 13;
                     shreg <= {acc[12:0], 8'd0};
                 end else begin
-                    acc   <= acc >>> 9;
                     shreg <= {acc[8:0], 12'd0};
                 end
             end
             OVERFLOW: begin
                 acc    <= add_out;
-                no_fit <= ~add_out[47];
+                no_fit <= ~quotient_fits;
             end
             DIVIDE: begin
                 acc   <= add_out;
@@ -539,7 +551,7 @@ module aml_edgefit (
                 state_next = OVERFLOW;
             end
             OVERFLOW: begin
-                state_next = add_out[47] ? DIVIDE : STORE;
+                state_next = quotient_fits ? DIVIDE : STORE;
             end
             DIVIDE: begin
                 if (steps == 5'd0) begin
