@@ -65,7 +65,7 @@ proc iterm_region {iterm} {
 # each copy placed at its cluster's centre and sharing the gate's enable and test inputs.
 set clones 0
 foreach gate [$block getInsts] {
-    if {[$gate getMaster] ne $gate_master} {
+    if {[$gate getMaster] ne $gate_master || [$gate getName] in $clock_gate_whole} {
         continue
     }
     set gated_net [[$gate findITerm GCLK] getNet]
