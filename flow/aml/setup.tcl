@@ -47,6 +47,7 @@ set scan_chains      8
 set place_threads  8
 set place_density  0.60
 set flow_max_slew  0.75                      ;# ns, tighter than the Liberty limit so long nets get repeaters
+set chain_radius   10.0                      ;# um, rebuffer cells this close in series are one chain
 
 # SCAN
 set scan_clock_chains {clk 7 pclk 1}         ;# chains per clock, in scan_in order

@@ -184,11 +184,14 @@ proc share_ties {cell port group} {
 }
 
 # Setup repair can string dozens of fanout-1 rebuffer cells in series on a side path that it is not
-# working on, and then fail on that path, which they lengthen by up to 3 ns. Each chain of two or more
-# is removed, and the caller repairs again without buffering.
-proc remove_buffer_chains {stage} {
+# working on, and then fail on that path: in r27 a chain of 35 sat within a few microns, 3.3 ns of
+# pure delay. In each chain every cell that drives only the next one from within chain_radius is
+# removed. The last cell stays, since it drives the real loads: removing whole chains left a nand2
+# driving 0.19 pF at 0.95 ns slew in r29. The caller repairs again without buffering.
+proc chain_links {} {
     set block [ord::get_db_block]
-    set links {}
+    set dbu [$block getDbUnitsPerMicron]
+    set names {}
     foreach inst [$block getInsts] {
         if {![string match "rebuffer*" [$inst getName]] || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
             continue
@@ -203,21 +206,39 @@ proc remove_buffer_chains {stage} {
                 lappend loads [$iterm getInst]
             }
         }
-        if {[llength $loads] == 1 && [string match "rebuffer*" [[lindex $loads 0] getName]]} {
-            dict set links [$inst getName] 1
-            dict set links [[lindex $loads 0] getName] 1
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set next [lindex $loads 0]
+        if {![string match "rebuffer*" [$next getName]] || ![string match "sg13g2_buf_*" [[$next getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x1 y1
+        lassign [$next getLocation] x2 y2
+        if {abs($x1 - $x2) + abs($y1 - $y2) <= $::chain_radius * $dbu} {
+            lappend names [$inst getName]
         }
     }
-    set names [dict keys $links]
-    utl::info FLW 133 "$stage: [llength $names] rebuffer cells in series chains"
-    if {![llength $names]} {
-        return 0
+    return $names
+}
+
+# A removal can bring two more cells of a chain within reach of each other, so it repeats
+proc remove_buffer_chains {stage} {
+    set block [ord::get_db_block]
+    set total 0
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set names [chain_links]
+        if {![llength $names]} {
+            break
+        }
+        set before [llength [$block getInsts]]
+        remove_buffers {*}$names
+        set removed [expr {$before - [llength [$block getInsts]]}]
+        if {$removed != [llength $names]} {
+            utl::error FLW 134 "$stage: removing [llength $names] chained rebuffer cells removed $removed cells"
+        }
+        incr total $removed
     }
-    set before [llength [$block getInsts]]
-    remove_buffers {*}$names
-    set removed [expr {$before - [llength [$block getInsts]]}]
-    if {$removed != [llength $names]} {
-        utl::error FLW 134 "$stage: removing [llength $names] chained rebuffer cells removed $removed cells"
-    }
-    return $removed
+    utl::info FLW 133 "$stage: $total rebuffer cells removed from chains in $pass passes"
+    return $total
 }
