@@ -293,6 +293,7 @@ module aml_edgefit (
     logic [4:0]    steps;                  // remaining steps of a product or division
     logic [2:0]    product;                // 0..5, odd products are subtracted
     logic          for_position;           // dividing for POS, else for SLOPE
+    logic          position_step;          // for_position on the solver clock, for the datapath
     logic          solve_pending;
     logic          subtract;               // adder mode, on the solver clock
     logic          solver_clk;
@@ -397,7 +398,7 @@ module aml_edgefit (
     logic [23:0]        base;
     logic signed [9:0]  origin_held;      // loaded with the segment's operands
 
-    assign quotient        = for_position ? shreg : {4'd0, shreg[16:0]};
+    assign quotient        = position_step ? shreg : {4'd0, shreg[16:0]};
     assign signed_quotient = {24{negative}} ^ 24'(quotient);
     assign quotient_carry  = round_up ^ negative;
     assign slope_limit     = shreg[16:15] != 2'b00 || (shreg[14:0] == 15'h7FFF && round_up);
@@ -413,7 +414,7 @@ module aml_edgefit (
     logic [47:0]        overflow_sum;
     logic               quotient_fits;
 
-    assign aligned      = for_position ? acc >>> 13 : acc >>> 9;
+    assign aligned      = position_step ? acc >>> 13 : acc >>> 9;
     assign aligned_sub  = ~aligned[47];
     assign overflow_sum = aligned + (48'(det) ^ {48{aligned_sub}}) + 48'(aligned_sub);
 
@@ -469,7 +470,7 @@ module aml_edgefit (
                 mcand         <= 48'(det);
                 acc           <= aligned;
                 quotient_fits <= overflow_sum[47];
-                if (for_position) begin
+                if (position_step) begin
                     shreg <= {acc[12:0], 8'd0};
                 end else begin
                     shreg <= {acc[8:0], 12'd0};
@@ -487,7 +488,7 @@ module aml_edgefit (
                 round_up <= ~add_out[47];
             end
             FINISH: begin
-                if (for_position) begin
+                if (position_step) begin
                     position <= base + signed_quotient + 24'(quotient_carry);
                 end else begin
                     slope  <= signed_quotient[15:0] + 16'(quotient_carry);
@@ -643,7 +644,7 @@ module aml_edgefit (
         end
     end
 
-    // ADDER MODE
+    // ADDER MODE AND DIVISION KIND
     // The solver clock stops only in IDLE, where every one of these holds
     // its IDLE value, so they match the state on every solver edge.
     always_ff @(posedge solver_clk or negedge rst_n) begin
@@ -652,12 +653,16 @@ module aml_edgefit (
             dividing       <= 1'b0;
             shifting       <= 1'b0;
             shift_quotient <= 1'b0;
+            position_step  <= 1'b0;
         end else begin
             subtract       <= 1'b1;
             dividing       <= state_next == OVERFLOW || state_next == DIVIDE || state_next == ROUND;
             shifting       <= state_next == DIVIDE || state_next == ROUND;
             shift_quotient <= state_next == DIVIDE;
             case (state)
+                FETCH_LOW: begin
+                    position_step <= 1'b0;
+                end
                 SETUP: begin
                     subtract <= 1'b0;
                 end
@@ -671,6 +676,11 @@ module aml_edgefit (
                 end
                 NUMERATOR: begin
                     subtract <= acc[47];
+                end
+                FINISH: begin
+                    if (!position_step && !slope_limit) begin
+                        position_step <= 1'b1;
+                    end
                 end
                 INTERCEPT: begin
                     subtract <= 1'b0;
