@@ -110,13 +110,21 @@ module aml_pixin (
     assign beat_index  = start ? 6'd0 : line_beats;
     assign line_index  = start ? 7'd0 : lines;
     assign beat_count  = beat_index + 6'd1;
-    assign width_beats = (line_index == 7'd0) ? beat_count : first_beats;
     assign line_end    = in_eol | in_eof;
 
-    assign too_many  = line_index == 7'd64;
-    assign too_long  = beat_index == 6'd32;
-    assign unequal   = line_end && line_index != 7'd0 && beat_count != first_beats;
-    assign too_small = in_eof && (width_beats < 6'd12 || line_index < 7'd47);
+    // The checks are made for a beat that goes on with the frame, and start selects them last, since it
+    // comes late from the sequencer. A starting beat has both indices 0 and a width of one beat.
+    logic [5:0] next_beats;
+    logic [5:0] next_width;
+
+    assign next_beats  = line_beats + 6'd1;
+    assign next_width  = (lines == 7'd0) ? next_beats : first_beats;
+    assign width_beats = start ? 6'd1 : next_width;
+
+    assign too_many  = !start && lines == 7'd64;
+    assign too_long  = !start && line_beats == 6'd32;
+    assign unequal   = !start && line_end && lines != 7'd0 && next_beats != first_beats;
+    assign too_small = in_eof && (start || next_width < 6'd12 || lines < 7'd47);
     assign fault     = too_many | too_long | unequal | too_small;
 
     // The first fault of a beat wins, in the order the line meets them
