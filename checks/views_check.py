@@ -1,18 +1,27 @@
 """Checks the hand-off views of a block against each other.
 
     python3 checks/views_check.py --views build/views/aml --block aml \
-        --corners slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C --sdc sdc/aml_func.sdc sdc/aml_shift.sdc
+        --corners slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C \
+        --sram-corners slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C \
+        --sdc sdc/aml_func.sdc sdc/aml_shift.sdc --setup flow/aml/setup.tcl --timing build/views/aml_timing
 """
 import argparse
+import collections
+import concurrent.futures
 import csv
+import hashlib
+import json
 import os
 import re
+import subprocess
 import sys
 
 OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 CHIP_LAYERS = ["TopMetal2"]
 SIDES = ("west", "north", "east", "south")
 TOLERANCE = 0.0005  # um
+SLACK_TOLERANCE = 0.025  # ns
+ROUNDING = 0.0015  # ns, two budgets written to three decimals
 
 
 class Unreadable(Exception):
@@ -207,6 +216,279 @@ def sdc_ports(text, command):
     return found
 
 
+# Commands of a Tcl file without its comments, each on one line
+def tcl_commands(text, path):
+    commands = []
+    command = ""
+    for line in text.splitlines():
+        if not command and (not line.strip() or line.lstrip().startswith("#")):
+            continue
+        command = command + "\n" + line if command else line
+        if balanced(command):
+            commands.append(" ".join(command.split()))
+            command = ""
+    if command:
+        raise Unreadable("%s ends inside a command: %s" % (path, command.splitlines()[0]))
+    return commands
+
+
+def balanced(text):
+    depth = 0
+    escaped = False
+    for char in text:
+        if escaped:
+            escaped = False
+        elif char == "\\":
+            escaped = True
+        elif char in "{[":
+            depth += 1
+        elif char in "}]":
+            depth -= 1
+    return depth == 0 and not escaped
+
+
+ARRIVAL = re.compile(r"set (\w+) \[at_mean_arrival (\w+)\]$")
+COUNTED_BUDGET = re.compile(r"(set_input_delay|set_output_delay) \{\*\}\$(\w+) ((?:-[a-z_]+ )*)(-?[0-9]*\.?[0-9]+) (\S.*)$")
+TREE_BUILT = re.compile(r"if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\}\s*\{(.*)\}$", re.S)
+PLAIN_BUDGET = re.compile(r"(set_input_delay|set_output_delay) -clock (\w+) -(max|min) ((?:-[a-z_]+ )*)(-?[0-9]*\.?[0-9]+) (\S.*)$")
+
+
+# Problems of a hand-off SDC against its mode's SDC, and the shift of each clock's budgets by side
+def compare_sdc(committed, handoff, label):
+    outside = {}
+    expected = []
+    for command in committed:
+        match = ARRIVAL.match(command)
+        if match:
+            outside[match.group(1)] = match.group(2)
+            continue
+        if command.startswith("source "):
+            continue
+        match = TREE_BUILT.match(command)
+        if match:
+            # The views are of the routed block, so what the SDC does once the tree is built stands alone
+            expected.extend((line.strip(), None, None) for line in match.group(1).split("\n") if line.strip())
+            continue
+        match = COUNTED_BUDGET.match(command)
+        if match and match.group(2) in outside:
+            delay, name, options, value, objects = match.groups()
+            options = options.split()
+            sides = [option[1:] for option in options if option in ("-max", "-min")] or ["max", "min"]
+            others = sorted(option for option in options if option not in ("-max", "-min"))
+            for side in sides:
+                expected.append((command, (delay, outside[name], side, others, objects), float(value)))
+        else:
+            expected.append((command, None, None))
+    problems = []
+    shifts = collections.defaultdict(list)
+    if len(handoff) != len(expected):
+        problems.append("%s: %d commands, %d expected from the mode's SDC" % (label, len(handoff), len(expected)))
+    for written, (command, budget, value) in zip(handoff, expected):
+        if budget is None:
+            if written != command:
+                problems.append("%s: '%s' where the mode's SDC has '%s'" % (label, written[:80], command[:80]))
+                break
+            continue
+        match = PLAIN_BUDGET.match(written)
+        if not match or (match.group(1), match.group(2), match.group(3), sorted(match.group(4).split()),
+                         match.group(6)) != budget:
+            problems.append("%s: '%s' where the mode's SDC has '%s'" % (label, written[:80], command[:80]))
+            break
+        sign = 1 if budget[0] == "set_input_delay" else -1
+        shifts[budget[1:3]].append((sign * (float(match.group(5)) - value), written))
+    for (clock, side), found in sorted(shifts.items()):
+        common = collections.Counter(round(shift, 3) for shift, _ in found).most_common(1)[0][0]
+        for shift, written in found:
+            if abs(shift - common) > ROUNDING:
+                problems.append("%s: '%s' moves its budget by %.3f ns, the other %s -%s budgets by %.3f"
+                                % (label, written[:80], shift, clock, side, common))
+    return problems, shifts
+
+
+# FILE REFERENCES
+ABSOLUTE = re.compile(r"(?:^|(?<=[\s\"'{\[(=,;:]))~?/[\w.+-]+(?:/[\w.+-]*)*", re.M)
+ENVIRONMENT = re.compile(r"\$\{?(?:::)?env\b|\$\{?[A-Z][A-Z0-9_]*\b")
+TCL_READS = re.compile(r"(?:^|[;\[])[ \t]*(?:source|include|load|read_\w+)\b.*|\{[ \t]*(?:source|include|load)\b.*", re.M)
+REFERENCES = {
+    ".lib": [re.compile(r"\binclude_file\s*\(.*")],
+    ".v": [re.compile(r"`include\b.*"), re.compile(r"\$readmem[hb]\b.*")],
+}
+TEXT_VIEWS = (".sdc", ".tcl", ".lib", ".lef", ".v", ".spef", ".csv")
+BINARY_VIEWS = (".gds",)
+
+
+# Each place where a view file names another file, as (line, text); large files are read in pieces
+def file_references(path):
+    kind = os.path.splitext(path)[1]
+    patterns = REFERENCES.get(kind, []) + [ABSOLUTE]
+    found = []
+    if kind in (".sdc", ".tcl"):
+        text = read_text(path)
+        code = "\n".join("" if line.lstrip().startswith("#") else line for line in text.splitlines())
+        for pattern, body in ((TCL_READS, code), (ABSOLUTE, text), (ENVIRONMENT, text)):
+            found += [(body.count("\n", 0, match.start()) + 1, match.group(0).strip())
+                      for match in pattern.finditer(body)]
+        return first_on_line(found)
+    line = 1
+    rest = ""
+    try:
+        with open(path, errors="replace") as view:
+            while True:
+                piece = view.read(1 << 24)
+                text = rest + piece
+                cut = text.rfind("\n") + 1 if piece else len(text)
+                text, rest = text[:cut], text[cut:]
+                for pattern in patterns:
+                    found += [(line + text.count("\n", 0, match.start()), match.group(0).strip())
+                              for match in pattern.finditer(text)]
+                line += text.count("\n")
+                if not piece:
+                    break
+    except OSError as error:
+        raise Unreadable("cannot read %s: %s" % (path, error.strerror))
+    return first_on_line(found)
+
+
+def first_on_line(found):
+    first = {}
+    for line, text in found:
+        first.setdefault(line, text)
+    return sorted(first.items())
+
+
+# SDC TIMING
+# One openroad session of a mode and corner: the view netlist, the corner's Liberty and SPEF and one SDC.
+# It prints the worst setup and hold slack at every port, of every path group and of all paths.
+TIMING_SESSION = r"""
+source $::env(SETUP)
+read_lef $tech_lef
+read_lef $cell_lef
+foreach macro $macros {
+    read_lef $sram_dir/lef/$macro.lef
+}
+read_liberty $cell_dir/lib/sg13g2_stdcell_$::env(CELL_CORNER).lib
+foreach macro $macros {
+    read_liberty $sram_dir/lib/${macro}_$::env(SRAM_CORNER).lib
+}
+read_verilog $::env(NETLIST)
+link_design $::env(CELL)
+read_spef $::env(SPEF)
+
+# Any warning while the SDC is read fails the session
+set ::clock_tree_built 1
+utl::teeStringBegin
+set failed [catch {read_sdc $::env(SDC)} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+    puts "SDC $message"
+    exit 1
+}
+foreach line [split $text "\n"] {
+    if {[string match *WARNING* $line] || [string match *ERROR* $line]} {
+        puts "SDC $line"
+        exit 1
+    }
+}
+
+proc slack {value} {
+    expr {$value eq "INF" || abs($value) > 1e20 ? "none" : [format %.4f $value]}
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set kind [expr {$name in $clock_ports ? "clock" : [get_property $port direction]}]
+    puts "port $name $kind [slack [get_property $port slack_max]] [slack [get_property $port slack_min]]"
+}
+foreach group [sta::path_group_names] {
+    set figures {}
+    foreach delay {max min} {
+        set ends [find_timing_paths -path_delay $delay -path_group [list $group] -group_path_count 1]
+        lappend figures [expr {[llength $ends] ? [slack [get_property [lindex $ends 0] slack]] : "none"}]
+    }
+    puts "group [string map {" " _} $group] - [join $figures]"
+}
+puts "all paths - [slack [worst_slack -max]] [slack [worst_slack -min]]"
+puts "end"
+"""
+
+
+def file_digest(path, digests={}):
+    if path not in digests:
+        digest = hashlib.sha256()
+        with open(path, "rb") as source:
+            for piece in iter(lambda: source.read(1 << 24), b""):
+                digest.update(piece)
+        digests[path] = digest.hexdigest()
+    return digests[path]
+
+
+# Files that a Tcl file sources, and theirs, for the key of a session
+def sourced(path, found=None):
+    found = [] if found is None else found
+    for match in re.finditer(r"^\s*source\s+(\S+)", read_text(path), re.M):
+        name = match.group(1)
+        if "$" in name:
+            raise Unreadable("%s sources %s, which the check cannot follow" % (path, name))
+        if name not in found:
+            found.append(name)
+            sourced(name, found)
+    return found
+
+
+# A session's result is kept under a key over the script, the environment, the corners and every file
+# that it reads, so that a repeated check reruns only the sessions whose inputs changed.
+def session_key(settings, sdc):
+    inputs = [settings["SETUP"], settings["NETLIST"], settings["SPEF"], sdc]
+    inputs += sourced(settings["SETUP"]) + sourced(sdc)
+    key = hashlib.sha256()
+    key.update(TIMING_SESSION.encode())
+    for name in ("CELL", "CELL_CORNER", "SRAM_CORNER", "PDK_ROOT", "FLOW_HOME"):
+        key.update(("%s=%s\n" % (name, settings.get(name, os.environ.get(name)))).encode())
+    for path in inputs:
+        key.update(("%s %s\n" % (os.path.basename(path), file_digest(path))).encode())
+    return key.hexdigest()[:24]
+
+
+# Slacks of one session as {(port direction, clock, group or all; name; setup or hold): ns, None if unconstrained}
+def session_slacks(work, key, settings, sdc):
+    result = os.path.join(work, key + ".json")
+    if os.path.isfile(result):
+        with open(result) as saved:
+            return {tuple(item[:3]): item[3] for item in json.load(saved)}
+    log = os.path.join(work, key + ".log")
+    environment = dict(os.environ, SDC=sdc, **settings)
+    try:
+        with open(log, "w") as output:
+            run = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", os.path.join(work, "session.tcl")],
+                                 env=environment, stdout=output, stderr=subprocess.STDOUT, timeout=1800)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise Unreadable("openroad on %s did not run: %s" % (sdc, error))
+    lines = read_text(log).splitlines()
+    if run.returncode != 0 or "end" not in lines:
+        reason = [line for line in lines if line.startswith(("SDC ", "[ERROR", "Error"))][:1]
+        raise Unreadable("openroad on %s failed (%s), log %s"
+                         % (sdc, reason[0] if reason else "exit %d" % run.returncode, log))
+    slacks = {}
+    for line in lines:
+        words = line.split()
+        if len(words) == 5 and words[0] in ("port", "group", "all"):
+            kind = words[2] if words[0] == "port" else words[0]
+            for check, value in zip(("setup", "hold"), words[3:]):
+                slacks[(kind, words[1], check)] = None if value == "none" else float(value)
+    if not slacks:
+        raise Unreadable("openroad on %s printed no slack, log %s" % (sdc, log))
+    with open(result + ".tmp", "w") as saved:
+        json.dump([list(name) + [value] for name, value in sorted(slacks.items())], saved)
+    os.replace(result + ".tmp", result)
+    return slacks
+
+
 def corner_conditions(corner):
     match = re.match(r"^[a-z]+_(\d+)p(\d+)V_(m?)(\d+)C$", corner)
     if not match:
@@ -229,7 +511,12 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--block", required=True)
     parser.add_argument("--corners", nargs=3, required=True, help="slow, typical and fast cell corners")
+    parser.add_argument("--sram-corners", nargs=3, required=True, help="SRAM corners of the same views")
     parser.add_argument("--sdc", nargs="+", required=True, help="committed SDC of every mode, NAME_MODE.sdc")
+    parser.add_argument("--model-sdc", required=True, help="the func SDC that the Liberty views were made with")
+    parser.add_argument("--setup", required=True, help="the block's flow setup, which names the kit's files")
+    parser.add_argument("--timing", required=True, help="folder for the timing sessions' logs and results")
+    parser.add_argument("--jobs", type=int, default=4, help="timing sessions at once, one thread each")
     options = parser.parse_args()
     views = options.views
     cell = options.block
@@ -252,9 +539,9 @@ def main():
     # FILES
     files = [path(suffix) for suffix in [".gds", ".lef", ".v", "_pins.csv"]]
     files += [path("_%s.lib" % corner) for corner in corners] + [path("_%s.spef" % name) for name in extraction]
-    sdc_copies = {sdc: path("_" + os.path.basename(sdc)[:-len(".sdc")].split("_")[-1] + ".sdc") for sdc in options.sdc}
-    files += list(sdc_copies.values())
-    files.append(os.path.join(views, "model", cell + "_func_model.sdc"))
+    modes = {sdc: os.path.basename(sdc)[:-len(".sdc")].split("_")[-1] for sdc in options.sdc}
+    handoff = {(sdc, name): path("_%s_%s.sdc" % (mode, name)) for sdc, mode in modes.items() for name in extraction}
+    files += list(handoff.values())
     missing = [name for name in files if not os.path.isfile(name) or os.path.getsize(name) == 0]
     report("files", ["missing or empty: " + name for name in missing], "%d views" % len(files))
     if missing:
@@ -265,7 +552,7 @@ def main():
         lef = read_lef(path(".lef"))
         module, ports, loaded = read_netlist(path(".v"))
         libraries = {corner: read_liberty(path("_%s.lib" % corner)) for corner in corners}
-        model_sdc = read_text(files[-1])
+        model_sdc = read_text(options.model_sdc)
     except (Unreadable, ValueError) as error:
         print("FAIL  %-20s  %s" % ("input", error))
         print("views check FAILED: an input is unreadable")
@@ -387,7 +674,7 @@ def main():
     no_hold = {name for line in model_sdc.splitlines() if re.match(r"\s*set_false_path\s+-hold\s+-from\s+\[get_ports", line)
                for name in sdc_ports(line, "set_false_path")}
     if not clocks:
-        report("arcs", ["the model SDC %s creates no clock on a port" % os.path.join(views, "model")], "")
+        report("arcs", ["the model SDC %s creates no clock on a port" % options.model_sdc], "")
     else:
         problems = []
         inputs = outputs = 0
@@ -483,21 +770,110 @@ def main():
     report("spef", problems, ", ".join("%s %g PF" % item for item in units.items()))
 
     # CONSTRAINTS
+    # Each hand-off SDC is its mode's SDC with the budgets of a clock and side all moved by one arrival
     problems = []
-    for sdc, copy in sdc_copies.items():
-        if read_text(sdc) != read_text(copy):
-            problems.append("%s differs from %s" % (copy, sdc))
-    func = [sdc for sdc in options.sdc if sdc.endswith("_func.sdc")]
-    if len(func) != 1:
-        problems.append("no committed func SDC among %s" % options.sdc)
-    else:
-        lines = read_text(func[0]).splitlines()
-        removed = [line for line in lines if line.startswith("set_driving_cell")]
-        if re.search(r"^\s*set_driving_cell", model_sdc, re.M):
-            problems.append("the model SDC sets a driving cell")
-        if not removed or model_sdc.splitlines() != [line for line in lines if line not in removed]:
-            problems.append("the model SDC is not %s without its set_driving_cell line" % func[0])
-    report("sdc", problems, "%d modes copied, model SDC without set_driving_cell" % len(options.sdc))
+    moves = {}
+    try:
+        for (sdc, name), written in sorted(handoff.items()):
+            label = "%s %s" % (modes[sdc], name)
+            text = read_text(written)
+            header = "# Generated by flow/lib/views_sdc.tcl from %s " % sdc
+            if not text.startswith(header):
+                problems.append("%s: the first line does not say that %s is generated from %s"
+                                % (label, os.path.basename(written), sdc))
+            found, shifts = compare_sdc(tcl_commands(read_text(sdc), sdc), tcl_commands(text, written), label)
+            problems += found
+            moves[(modes[sdc], name)] = {key: values[0][0] for key, values in shifts.items()}
+        func = [sdc for sdc in options.sdc if modes[sdc] == "func"]
+        if len(func) != 1:
+            problems.append("no committed func SDC among %s" % options.sdc)
+        else:
+            lines = read_text(func[0]).splitlines()
+            removed = [line for line in lines if line.startswith("set_driving_cell")]
+            if re.search(r"^\s*set_driving_cell", model_sdc, re.M):
+                problems.append("the model SDC sets a driving cell")
+            if not removed or model_sdc.splitlines() != [line for line in lines if line not in removed]:
+                problems.append("the model SDC is not %s without its set_driving_cell line" % func[0])
+    except Unreadable as error:
+        problems.append(str(error))
+    report("sdc", problems, "%d hand-off SDCs equal their mode's SDC but for budgets moved by one arrival per "
+           "clock and side, model SDC without set_driving_cell" % len(handoff))
+
+    # FILE REFERENCES
+    # No view may name a file: a chip team gets this folder and nothing else
+    problems = []
+    scanned = 0
+    for folder, folders, names in os.walk(views):
+        folders[:] = sorted(name for name in folders if name != "logs")
+        for name in sorted(names):
+            file = os.path.join(folder, name)
+            kind = os.path.splitext(name)[1]
+            if kind == ".key" or kind in BINARY_VIEWS:
+                continue
+            if kind not in TEXT_VIEWS:
+                problems.append("%s is no kind of view that the check reads" % os.path.relpath(file, views))
+                continue
+            scanned += 1
+            try:
+                problems += ["%s line %d: %s" % (os.path.relpath(file, views), line, text[:100])
+                             for line, text in file_references(file)]
+            except Unreadable as error:
+                problems.append(str(error))
+    report("file references", problems, "%d text views name no file, no absolute path and no environment" % scanned)
+
+    # SDC TIMING
+    # Every hand-off SDC against its mode's SDC, at its corner, on the view netlist and the view SPEF
+    problems = []
+    largest = (0.0, "")
+    compared = {}
+    try:
+        os.makedirs(options.timing, exist_ok=True)
+        with open(os.path.join(options.timing, "session.tcl"), "w") as script:
+            script.write(TIMING_SESSION)
+        sessions = {}
+        for (sdc, name), written in sorted(handoff.items()):
+            index = extraction.index(name)
+            settings = {"SETUP": options.setup, "NETLIST": path(".v"), "SPEF": path("_%s.spef" % name),
+                        "CELL": cell, "CELL_CORNER": corners[index], "SRAM_CORNER": options.sram_corners[index],
+                        "THREADS": "1"}
+            for role, file in (("handoff", written), ("committed", sdc)):
+                sessions[(modes[sdc], name, role)] = (session_key(settings, file), settings, file)
+        unique = {key: (settings, file) for key, settings, file in sessions.values()}
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
+            futures = {key: pool.submit(session_slacks, options.timing, key, *values)
+                       for key, values in unique.items()}
+            errors = [str(future.exception()) for future in futures.values() if future.exception()]
+        if errors:
+            raise Unreadable(errors[0] + ("" if len(errors) == 1 else " (and %d more)" % (len(errors) - 1)))
+        for mode, name in sorted({key[:2] for key in sessions}):
+            label = "%s %s" % (mode, name)
+            written = futures[sessions[(mode, name, "handoff")][0]].result()
+            committed = futures[sessions[(mode, name, "committed")][0]].result()
+            compared[(mode, name)] = (written, committed)
+            for item in sorted(set(written) | set(committed)):
+                ours, theirs = written.get(item, "absent"), committed.get(item, "absent")
+                what = "%s %s %s" % (label, " ".join(item[:2]) if item[0] != "all" else "all paths", item[2])
+                if ours is None or theirs is None or "absent" in (ours, theirs):
+                    if ours != theirs:
+                        problems.append("%s: %s with the hand-off SDC, %s with the mode's SDC"
+                                        % (what, "unconstrained" if ours is None else ours,
+                                           "unconstrained" if theirs is None else theirs))
+                    continue
+                difference = abs(ours - theirs)
+                if difference > largest[0]:
+                    largest = (difference, what)
+                if difference > SLACK_TOLERANCE:
+                    problems.append("%s: slack %.3f ns with the hand-off SDC, %.3f with the mode's SDC"
+                                    % (what, ours, theirs))
+        summary = "largest slack difference %.4f ns (%s), %d modes and corners" % (
+            largest[0], largest[1] or "none", len(compared))
+        if problems:
+            problems.insert(0, "%d slacks differ by more than %.3f ns or in being timed; %s"
+                            % (len(problems), SLACK_TOLERANCE, summary))
+    except (Unreadable, OSError) as error:
+        problems = [str(error)]
+        summary = ""
+    report("sdc timing", problems, summary)
 
     # PIN TABLE AGAINST THE LEF
     # The table is in the frame of the final DEF, whose origin FOREIGN places in the LEF's
@@ -569,6 +945,35 @@ def main():
                                                  show(figures["hold"], max), show(figures["c2q"], min),
                                                  show(figures["c2q"], max)))
     print()
+
+    # Ports that only an antenna diode sees, or that a mode holds constant, show a slack that no path has
+    if compared:
+        timed = {name for name in ports if (ports[name] != "input" or name in loaded)
+                 and name not in constant and name.split("[")[0] not in constant}
+        print("worst slack of the port paths with the hand-off SDC, ns, and its difference from the mode's SDC")
+        print("%-12s %-8s %17s %17s %17s %17s" % ("mode", "corner", "inputs setup", "inputs hold",
+                                                   "outputs setup", "outputs hold"))
+        for (mode, name), (written, committed) in sorted(compared.items()):
+            cells = []
+            for kind, check in (("input", "setup"), ("input", "hold"), ("output", "setup"), ("output", "hold")):
+                pairs = [(written[item], committed.get(item)) for item in written
+                         if item[0] == kind and item[1] in timed and item[2] == check and written[item] is not None
+                         and committed.get(item) is not None]
+                if pairs:
+                    ours = min(pair[0] for pair in pairs)
+                    cells.append("%8.3f %+8.4f" % (ours, ours - min(pair[1] for pair in pairs)))
+                else:
+                    cells.append("%17s" % "-")
+            print("%-12s %-8s %s" % (mode, name, " ".join(cells)))
+        for (mode, name), (written, committed) in sorted(compared.items()):
+            print("%-12s %-8s all paths setup %s hold %s" % (mode, name, *[
+                "-" if written.get(("all", "paths", check)) is None else "%.3f" % written[("all", "paths", check)]
+                for check in ("setup", "hold")]))
+        print("\nbudgets moved by, ns (inputs add, outputs subtract)")
+        for (mode, name), shifts in sorted(moves.items()):
+            print("%-12s %-8s %s" % (mode, name, ", ".join("%s -%s %.3f" % (clock, side, shift)
+                                                          for (clock, side), shift in sorted(shifts.items()))))
+        print()
 
     failed = [name for name, passed in results if not passed]
     if failed:

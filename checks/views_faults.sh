@@ -4,6 +4,7 @@ views=${1:?usage: checks/views_faults.sh VIEWS_DIR BUILD_DIR}
 build=${2:?usage: checks/views_faults.sh VIEWS_DIR BUILD_DIR}
 : "${VIEWS_CHECK:?run through make views_faults, which gives the check command and corners}"
 : "${CORNERS:?run through make views_faults, which gives the check command and corners}"
+: "${MODEL_SDC:?run through make views_faults, which gives the model SDC}"
 block=${BLOCK:-aml}
 threads=${THREADS:-4}
 out=${OUT_DIR:-build/checks/views_faults}
@@ -11,10 +12,12 @@ rm -rf "$out"
 mkdir -p "$out"
 misses=()
 
-# Runs the views check, and a run that hangs counts as a failed run
+# Runs the views check, and a run that hangs counts as a failed run. The SDC timing keeps the result of
+# each openroad session, so only a copy with a changed SDC, netlist or SPEF times again.
 run_check() {
     local name=$1
-    timeout 300 $VIEWS_CHECK --views "$out/$name" > "$out/$name.log" 2>&1
+    shift
+    timeout 1800 $VIEWS_CHECK --views "$out/$name" "$@" > "$out/$name.log" 2>&1
 }
 
 # A faulty copy of the views, each file a link to the original until a fault replaces it
@@ -33,7 +36,8 @@ replace() {
 expect_failure() {
     local name=$1 check=$2 message=$3
     local entry
-    if run_check "$name"; then
+    shift 3
+    if run_check "$name" "$@"; then
         echo "MISSED   $name: the check passed"
         misses+=("$name missed")
         return
@@ -88,7 +92,7 @@ define_scene fast -liberty \$fast
 read_spef -corner slow $build/6_final_slow.spef
 read_spef -corner fast $build/6_final_fast.spef
 set ::clock_tree_built 1
-read_sdc $views/model/${block}_func_model.sdc
+read_sdc $MODEL_SDC
 write_timing_model -scene fast -library_name $block -cell_name $block $out/two_corner_fast.lib
 EOF
 rm -f "$out/two_corner_fast/$fast_lib"
@@ -148,8 +152,25 @@ ln -sf "$(realpath "$views/${block}_slow.spef")" "$out/slow_spef_as_fast/${block
 expect_failure slow_spef_as_fast "spef" "C_UNIT"
 
 make_copy driving_cell
-replace driving_cell "model/${block}_func_model.sdc" < "$views/${block}_func.sdc"
-expect_failure driving_cell "sdc" "the model SDC sets a driving cell"
+cp "sdc/${block}_func.sdc" "$out/driving_cell_model.sdc"
+expect_failure driving_cell "sdc" "the model SDC sets a driving cell" --model-sdc "$out/driving_cell_model.sdc"
+
+# The mode's SDC itself, which sources sign-off's script, in place of a hand-off SDC
+make_copy sourced_sdc
+replace sourced_sdc "${block}_func_typ.sdc" < "sdc/${block}_func.sdc"
+expect_failure sourced_sdc "file references" "${block}_func_typ.sdc line [0-9]+: source /"
+
+# One budget 0.2 ns away from the others of its clock
+make_copy pixel_budget
+awk '$1 == "set_input_delay" && $4 == "-max" && $6 == "$pixel_inputs" { $5 = sprintf("%.3f", $5 + 0.2) } { print }' \
+    "$views/${block}_func_slow.sdc" | replace pixel_budget "${block}_func_slow.sdc"
+expect_failure pixel_budget "sdc timing" "func slow input pix_[a-z_]+(\[[0-9]+\])? setup: slack"
+
+# A Liberty view that reads the kit's
+make_copy liberty_include
+sed '0,/^library/s|^library.*$|&\n  include_file ("/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib") ;|' \
+    "$views/$typ_lib" | replace liberty_include "$typ_lib"
+expect_failure liberty_include "file references" "$typ_lib line [0-9]+: include_file"
 
 make_copy missing_netlist
 rm -f "$out/missing_netlist/$block.v"
