@@ -1,6 +1,6 @@
 # Back-end stages, from the placed database to the GDS. Each reads the database of the stage before it.
 
-.PHONY: scan cts global_route detail_route eco final final_timing gds check_exceptions check_sources check_faults_final route_picture signoff_block own_checks check_final check_clock
+.PHONY: scan cts global_route detail_route eco final final_timing path_classes gds check_exceptions check_sources check_faults_final route_picture signoff_block own_checks check_final check_clock
 
 # SCAN STITCHING
 scan: place
@@ -40,6 +40,15 @@ final_timing: final
 	$(STAGE) final_timing $(BUILD)/reports/final_corners.txt -- $(BUILD)/6_final.odb $(BUILD)/6_final.spef \
 	    flow/lib/timing_report.tcl $(SETUP) $(MODE_SDCS) -- \
 	    $(FLOW_ENV) MODES="$(MODES)" SCENES="slow typ fast" flow/lib/timing_reports.sh $(BUILD)/reports/final_corners.txt
+
+# PATH AND PIN CLASSES
+# Every endpoint within 0.25 ns of failing, in both cell libraries, modes and corners, with its units,
+# levels, clock arrivals and distance, then the pins over the flow's slew limit in each sign-off mode.
+# flow/lib/path_table.py sorts the first by unit and cause.
+path_classes: final
+	$(STAGE) path_classes $(BUILD)/paths/kit_func_slow.csv -- $(BUILD)/6_final.odb $(BUILD)/6_final.spef \
+	    flow/lib/path_classes.sh flow/lib/path_classes.tcl flow/lib/electrical_classes.tcl $(SETUP) $(MODE_SDCS) -- \
+	    env BLOCK=$(BLOCK) flow/lib/path_classes.sh $(BUILD) $(BUILD)/paths
 
 gds: final
 	$(STAGE) gds $(BUILD)/6_final.gds -- $(BUILD)/6_final.def flow/lib/gds.py -- \
