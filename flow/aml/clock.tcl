@@ -15,9 +15,9 @@ set max_insertion_delay   3.0                ;# ns, slow corner
 # GATE SUBTREES
 set clock_gate_clusters   {4 300}            ;# clock gates on the tree, by number and diameter in um
 set clock_gate_sinks      100                ;# a gate with more sinks is cloned by location
-# The solver's and the edge scan's registers pass 5.5 to 6 ns paths between them, and copies of their
-# gates put 0.6 ns (r29) and 0.39 ns (r32) of skew under those paths, so each keeps one subtree
-set clock_gate_whole      {u_edgefit.u_solver_gate.u_cell u_edgefit.u_scan_gate.u_cell}
+# The solver's registers pass 5.4 ns paths between them, and r29's five copies of its gate put up to
+# 0.6 ns of skew under those paths, so that gate keeps one subtree
+set clock_gate_whole      {u_edgefit.u_solver_gate.u_cell}
 set clock_gate_trees      1                  ;# own short subtree under each clock gate
 set clock_gate_cell       sg13g2_slgcp_1
 
