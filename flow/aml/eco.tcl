@@ -14,11 +14,15 @@ set macro_pin_margin  0.7                    ;# share of the pin limits above wh
 # measured again after the last round, and those over this share get a buffer
 set macro_pin_final_margin 0.9
 
+# LIBERTY LIMITS
+set liberty_max_slew  2.5074                 ;# ns, the default max_transition of the kit's cell Liberty
+
 # PORT REGISTER CLOCKS
 set port_clock_advance 0.20                  ;# ns before the mean arrival
 set port_clock_buffer  sg13g2_buf_2
 set port_gate_cell     sg13g2_slgcp_1         ;# the clock gate cell of clock.tcl
 set port_gate_radius   400                    ;# um from a late gate to its new tree net
+set port_clock_max_slew 0.15                  ;# ns at the slow corner on a net that takes a late register
 set port_gate_fanout   8                      ;# loads a tree net may have, Liberty's fanout limit
 set port_gate_share    0.5                    ;# share of a gate's registers that must be late port registers to move it
 set port_clock_skip    {rst_n presetn scan_en test_mode}   ;# inputs without port registers of their own

@@ -244,6 +244,32 @@ proc gate_registers {gate} {
 # net with a full load. The net must be driven by a tree buffer: a gate's own output net is driven by
 # the gate cell, whose drive is the smallest, and in r22 two registers moved onto such a net had a
 # clock slew of 150.83 ps at the typical corner in sign-off (limit 150).
+# In r32 two registers of the solver's whole subtree were moved onto an upper net of that subtree, 530 um
+# from its driver with six 16x buffers on it, and their clock slew at the typical corner was 274 ps
+# (limit 150). A net takes a register only if its driver lies within port_gate_radius of it and no pin on
+# it has more than port_clock_max_slew at the slow corner.
+proc net_fits_register {net iterm} {
+    set driver ""
+    set worst 0.0
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+        } else {
+            set pin [get_pins -quiet "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]"]
+            if {![llength $pin]} {
+                return 0
+            }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$driver eq "" || $worst > $::port_clock_max_slew} {
+        return 0
+    }
+    lassign [$driver getLocation] x1 y1
+    lassign [[$iterm getInst] getLocation] x2 y2
+    return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron]) <= $::port_gate_radius}]
+}
+
 proc raise_late_registers {late moved_gates} {
     lassign [spread [lindex [register_clock_arrivals clk] 0]] low mean high
     set raised 0
@@ -279,7 +305,8 @@ proc raise_late_registers {late moved_gates} {
             }
             set arrival [get_property [sta_pin $driver A] arrival_max_rise]
             set error [expr {abs($arrival + 0.05 - $mean)}]
-            if {[llength [$net getITerms]] - 1 < $::port_gate_fanout && $error < $best_error} {
+            if {[llength [$net getITerms]] - 1 < $::port_gate_fanout && $error < $best_error
+                && [net_fits_register $net $iterm]} {
                 set best $net
                 set best_error $error
             }
@@ -512,6 +539,35 @@ if {$rounds && $best_round == $rounds} {
     }
 } elseif {$rounds} {
     utl::warn FLW 95 "the macro pin pass is left out, since round $best_round and not the last one is kept"
+}
+# LIBERTY LIMITS AFTER THE ROUNDS
+# The diodes that a round's antenna repair adds count as load: in r32 they left two fanout buffers at
+# 317 and 308 fF against the Liberty's 300. Every pin over the Liberty limits, with the flow's tighter slew
+# limit set aside, is repaired, and only the nets that this changes are routed again.
+if {$rounds && $best_round == $rounds} {
+    set_max_transition $liberty_max_slew [current_design]
+    set over [electrical_violations]
+    if {$over} {
+        set before [cell_states]
+        set before_pins [net_pins]
+        remove_fillers
+        global_route -start_incremental
+        repair_design
+        detailed_placement
+        reroute_changes $before $before_pins "Liberty limit pass"
+        read_routed_parasitics
+        set_max_transition $liberty_max_slew [current_design]
+        lassign [worst_slacks] setup hold
+        set left [electrical_violations]
+        utl::info FLW 80 [format "after the Liberty limit pass: worst setup slack %.3f ns, worst hold slack %.3f ns, %d of %d pins still over the Liberty limits" \
+            $setup $hold $left $over]
+        if {$left} {
+            utl::warn FLW 137 "$left pins still over the Liberty limits"
+        }
+    } else {
+        utl::info FLW 138 "no pin over the Liberty limits after the last round"
+    }
+    set_max_transition $flow_max_slew [current_design]
 }
 check_antennas -report_file $build/reports/eco_antennas.rpt
 check_placement -verbose
