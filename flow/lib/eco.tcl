@@ -542,32 +542,80 @@ if {$rounds && $best_round == $rounds} {
 }
 # LIBERTY LIMITS AFTER THE ROUNDS
 # The diodes that a round's antenna repair adds count as load: in r32 they left two fanout buffers at
-# 317 and 308 fF against the Liberty's 300. Every pin over the Liberty limits, with the flow's tighter slew
-# limit set aside, is repaired, and only the nets that this changes are routed again.
+# 317 and 308 fF against the 300 of a buf_1. The driver of every net with a pin over the Liberty limits,
+# the flow's tighter slew limit set aside, takes the next larger size, and only the nets that this
+# changes are routed again. Design repair did not serve here: in r34 it split four nets whose diodes
+# it counted as fanout, and setup fell from +0.069 to -0.295 ns.
+proc liberty_violator_drivers {} {
+    set_max_transition $::liberty_max_slew [current_design]
+    sta::with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set_max_transition $::flow_max_slew [current_design]
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            utl::warn FLW 139 "$inst_name/$pin_name is over the Liberty limits and not found in the database"
+            continue
+        }
+        foreach iterm [[[$inst findITerm $pin_name] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+    }
+    return $drivers
+}
+
+proc upsize {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+        return ""
+    }
+    foreach bigger {2 4 8 16} {
+        set larger [[ord::get_db] findMaster $stem$bigger]
+        if {$bigger > $size && $larger ne "NULL"} {
+            $inst swapMaster $larger
+            return $stem$bigger
+        }
+    }
+    return ""
+}
+
 if {$rounds && $best_round == $rounds} {
-    set_max_transition $liberty_max_slew [current_design]
-    set over [electrical_violations]
-    if {$over} {
+    set drivers [liberty_violator_drivers]
+    if {[dict size $drivers]} {
         set before [cell_states]
         set before_pins [net_pins]
         remove_fillers
         global_route -start_incremental
-        repair_design
+        dict for {name inst} $drivers {
+            set from [[$inst getMaster] getName]
+            set to [upsize $inst]
+            if {$to eq ""} {
+                utl::warn FLW 140 "$name ($from) drives a net over the Liberty limits and has no larger size"
+            } else {
+                utl::info FLW 141 "$name from $from to $to"
+            }
+        }
         detailed_placement
         reroute_changes $before $before_pins "Liberty limit pass"
         read_routed_parasitics
-        set_max_transition $liberty_max_slew [current_design]
         lassign [worst_slacks] setup hold
-        set left [electrical_violations]
-        utl::info FLW 80 [format "after the Liberty limit pass: worst setup slack %.3f ns, worst hold slack %.3f ns, %d of %d pins still over the Liberty limits" \
-            $setup $hold $left $over]
+        set left [dict size [liberty_violator_drivers]]
+        utl::info FLW 80 [format "after the Liberty limit pass: worst setup slack %.3f ns, worst hold slack %.3f ns, %d drivers still over the Liberty limits" \
+            $setup $hold $left]
         if {$left} {
-            utl::warn FLW 137 "$left pins still over the Liberty limits"
+            utl::warn FLW 137 "$left drivers still over the Liberty limits"
         }
     } else {
         utl::info FLW 138 "no pin over the Liberty limits after the last round"
     }
-    set_max_transition $flow_max_slew [current_design]
 }
 check_antennas -report_file $build/reports/eco_antennas.rpt
 check_placement -verbose
