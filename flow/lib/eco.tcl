@@ -617,6 +617,90 @@ if {$rounds && $best_round == $rounds} {
         utl::info FLW 138 "no pin over the Liberty limits after the last round"
     }
 }
+# CLOCK PIN PASS
+# A register whose clock pin hangs at the far end of its leaf net can break sign-off's clock slew limit
+# (150 ps at the typical corner): in r35 u_edgefit.acc[6] sat 100 um from the seven other loads of its
+# leaf and had 178 ps. Each register clock pin over clock_pin_max_slew at the slow corner moves to the
+# nearest leaf net of its own clock gate that fits a register (net_fits_register) and lies within
+# clock_pin_radius, and only the nets that this changes are routed again. Ungated registers are only
+# reported, since a leaf net of another clock could be nearer.
+proc slow_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]
+            && [get_property $pin slew_max] > $::clock_pin_max_slew} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc leaf_net_near {iterm} {
+    set gate [clock_gate_of $iterm]
+    if {$gate eq ""} {
+        return ""
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance [expr {$::clock_pin_radius * $dbu}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL" || $net eq [$iterm getNet] || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        lassign [$inst getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance >= $best_distance || [llength [$net getITerms]] - 1 >= $::port_gate_fanout} {
+            continue
+        }
+        set sample [lindex [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}] 0]
+        if {$sample eq "" || [[[$sample getInst] getMaster] isBlock] || [clock_gate_of $sample] ne $gate
+            || ![string match sg13g2_sdf* [[[$sample getInst] getMaster] getName]]} {
+            continue
+        }
+        if {[net_fits_register $net $iterm]} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+if {$rounds && $best_round == $rounds} {
+    set pins [slow_clock_pins]
+    if {[llength $pins]} {
+        set before [cell_states]
+        set before_pins [net_pins]
+        remove_fillers
+        global_route -start_incremental
+        foreach pin $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [leaf_net_near $iterm]
+            if {$net eq ""} {
+                utl::warn FLW 142 [format "%s has %.3f ns of clock slew and no leaf net near it" [get_full_name $pin] \
+                    [get_property $pin slew_max]]
+                continue
+            }
+            utl::info FLW 143 [format "%s (%.3f ns of clock slew) moved from %s to %s" [get_full_name $pin] \
+                [get_property $pin slew_max] [[$iterm getNet] getName] [$net getName]]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        detailed_placement
+        reroute_changes $before $before_pins "clock pin pass"
+        read_routed_parasitics
+        lassign [worst_slacks] setup hold
+        utl::info FLW 80 [format "after the clock pin pass: worst setup slack %.3f ns, worst hold slack %.3f ns, %d clock pins over %.3f ns" \
+            $setup $hold [llength [slow_clock_pins]] $clock_pin_max_slew]
+    } else {
+        utl::info FLW 144 "no register clock pin over $clock_pin_max_slew ns of slew"
+    }
+}
 check_antennas -report_file $build/reports/eco_antennas.rpt
 check_placement -verbose
 check_supplies
