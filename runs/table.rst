@@ -300,3 +300,93 @@ markers. Cell area is without fill.
      - 0
      - 760,687 / 761,079
      - ``r23_r26_release.rst``
+   * - r27
+     - final timing, A and B, clean clone of 1.0
+     - -0.161 / -0.143 (final, kit)
+     - -0.890 / -0.349 (kit)
+     - +0.050 / +0.050 (final, kit)
+     - n/a
+     - n/a
+     - n/a
+     - ``r27_r36_kit_library.rst``
+   * - r28
+     - tree
+     - -0.070 (tree, flow)
+     - -0.070
+     - not recorded
+     - n/a
+     - n/a
+     - n/a
+     - ``r27_r36_kit_library.rst``
+   * - r29
+     - global route, stopped in detailed routing
+     - -0.964 (global route, flow)
+     - -11.961
+     - not recorded
+     - 0
+     - n/a
+     - 756,886
+     - ``r27_r36_kit_library.rst``
+   * - r30
+     - tree, stopped in global routing
+     - +0.022 (tree, flow)
+     - 0
+     - not recorded
+     - n/a
+     - n/a
+     - n/a
+     - ``r27_r36_kit_library.rst``
+   * - r31
+     - global route, stopped in detailed routing
+     - -0.457 (global route, flow)
+     - -3.124
+     - not recorded
+     - 0
+     - n/a
+     - 755,493
+     - ``r27_r36_kit_library.rst``
+   * - r32
+     - A signed off, B stopped
+     - +0.069 (final, kit); +0.221 (platform)
+     - 0
+     - +0.047 (final, kit)
+     - n/a
+     - n/a
+     - n/a
+     - ``r27_r36_kit_library.rst``
+   * - r33
+     - global route, stopped in detailed routing
+     - -0.182 (global route, flow)
+     - -1.493
+     - not recorded
+     - 0
+     - n/a
+     - 755,068
+     - ``r27_r36_kit_library.rst``
+   * - r34
+     - A's ECO, stopped in the final stage
+     - -0.295 (routed, flow)
+     - n/a
+     - +0.042 (routed, flow)
+     - 0
+     - n/a
+     - n/a
+     - ``r27_r36_kit_library.rst``
+   * - r35
+     - A signed off, B stopped
+     - +0.069 (final, kit); +0.221 (platform)
+     - 0
+     - +0.048 (final, kit)
+     - n/a
+     - n/a
+     - n/a
+     - ``r27_r36_kit_library.rst``
+   * - r36
+     - sign-off, A and B
+     - +0.069 / +0.068 (final, kit); +0.188 / +0.202 (sign-off)
+     - 0
+     - +0.048 / +0.049 (final, kit)
+     - 0
+     - 0
+     - 762,707 / 763,403
+     - ``r27_r36_kit_library.rst``
