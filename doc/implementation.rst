@@ -269,7 +269,9 @@ of each clock, and of each clock gate with more than 100 registers, are
 therefore grouped by the macros right above and below them. Each group gets
 a subtree of its own, from a root buffer on the side that faces the middle
 of the die, and a large gate is split into copies by location within its
-group. The SRAM clock pins leave the tree while it is built and then hang on
+group. The gate of the edge-fit solver stays whole (``clock_gate_whole``),
+because its registers pass 5.4 ns paths among themselves and its five
+copies put up to 0.6 ns of skew under them in ``r29``. The SRAM clock pins leave the tree while it is built and then hang on
 a buffer of their own, fed from the tree net whose arrival puts the pin
 about 0.5 ns ahead of the mean register arrival, by a route that passes no
 macro.
@@ -287,6 +289,15 @@ more than 20 um from the centre of its loads is moved there when that centre
 is clear of the macros. The SDC is read again with the tree built, so the
 port budgets count from the new mean arrival, and setup and hold are
 repaired with the slow and fast corners loaded, hold with a 50 ps margin.
+
+Setup repair can string fanout-1 ``rebuffer`` cells in series on a path that
+it is not working on: after the tree in the rebuild of release 1.0
+(``r27``), 35 ``sg13g2_buf_1`` within a few microns added 3.3 ns to a path
+into the edge-fit accumulator. After every setup repair, each such cell that
+drives only the next cell of a chain from within 10 um is removed, the last
+one staying since it drives the real loads, and setup is repaired again
+without buffering. Removing whole chains instead, in ``r29``, left a
+``nand2_2`` driving 48 loads at 0.95 ns of slew.
 
 In ``r19`` the routed wires, extracted and read with the slow corner's
 capacitance scale, put the ``clk`` registers between 1.315 and 2.372 ns
@@ -348,6 +359,20 @@ reached 0.5955 ns against 0.5952. A last pass therefore measures every
 SRAM pin again and buffers those over 90% of their limits
 (``macro_pin_final_margin``), routing again only the nets that this changes
 (2 pins, 7 nets in ``r25``).
+
+Two more passes follow, each routing again only the nets it changes. The
+diodes of a round's antenna repair count as load, and in ``r32`` they put
+two ``buf_1`` fanout buffers over the Liberty's 300 fF, so the driver of
+every net with a pin over the Liberty limits (the flow's own 0.75 ns slew
+limit set aside) takes the next larger size; design repair there split
+nets whose diodes it counted as fanout and cost 0.36 ns of setup in
+``r34``. Then every gated register whose clock pin has more than 0.22 ns of
+slew at the slow corner moves to the nearest leaf net of its own gate
+within 150 um (``acc[6]`` in ``r36``, 178 to 157 ps at the typical corner).
+A late port register moves up its subtree only onto a net whose driver lies
+within 400 um and whose pins have at most 0.15 ns of slew at the slow
+corner, since in ``r32`` two registers moved onto an upper net of the
+solver's whole subtree reached 274 ps.
 
 The final stage times the database once for each mode and corner, each in a
 session of its own in which the mode's SDC is read after the extracted wires,

@@ -104,22 +104,17 @@ sink and the APB master must be clocked at that arrival:
    :header-rows: 1
 
    * - clock
-     - register arrival, slow corner (``r25``)
+     - register arrival, slow corner (``r36``)
      - mean
    * - ``clk``
-     - 1.440 to 2.652 ns
-     - 2.061 ns
+     - 1.665 to 2.672 ns
+     - 2.157 ns
    * - ``pclk``
-     - 0.840 to 0.866 ns
-     - 0.851 ns
+     - 0.878 to 0.909 ns
+     - 0.886 ns
 
-Both revisions have the same trees and the same figures. They were
-measured by ``checks/clock_tree.tcl`` with 1.12 times the extracted
-capacitance and the kit's Liberty.
-
-The SRAM clock pins arrive at 1.465 to 1.649 ns at the slow corner in ``r25``
-(sign-off's extracted wires, the kit's Liberty), 0.4 to 0.6 ns ahead of the
-mean register arrival above.
+These are revision A's, measured by ``checks/clock_tree.tcl`` with 1.12
+times the extracted capacitance and the kit's Liberty. B keeps A's trees.
 
 Port budgets
 ------------
@@ -151,9 +146,40 @@ Port budgets
 
 Inputs are driven by ``sg13g2_buf_4`` and outputs load 10 fF in sign-off.
 The timing views are written without a driving cell, so the chip's own
-drivers and loads apply. The committed SDC files source sign-off's helper
-for the mean clock arrival (``at_mean_arrival``), so a top-level SDC must
-give those port delays against the latency in the table above.
+drivers and loads apply.
+
+The hand-off constraints are one SDC file for each mode and corner
+(``aml_func_slow.sdc`` to ``aml_shift_fast.sdc``), written from the final
+database by ``flow/lib/views_sdc.tcl``, and a timer reads each of them with
+nothing else. The repository's SDC files count each budget from the clock
+arrival at the register nearest the mean, through sign-off's SDC script
+(``at_mean_arrival``). In the hand-off files each budget is a plain number
+from the ideal clock edge: the budget above plus that register's late arrival
+for ``-max`` and its early arrival for ``-min`` (input delays), or less them
+(output delays). The clocks are propagated. ``make views`` times the view
+netlist and parasitics with each hand-off file and with the repository's SDC
+and requires the same slack on every port, path group and in all, within
+0.025 ns. The arrivals in the files of run ``r36`` (the candidate for release
+1.1, not released yet), from its final database with the kit's Liberty and
+each corner's own parasitics, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean, late, early (ns)
+     - ``pclk`` mean, late, early (ns)
+   * - slow
+     - 2.030, 2.150, 1.911
+     - 0.836, 0.886, 0.786
+   * - typical
+     - 1.283, 1.355, 1.198
+     - 0.526, 0.558, 0.493
+   * - fast
+     - 0.861, 0.912, 0.802
+     - 0.353, 0.376, 0.331
+
+These are revision A's; B's differ from them by at most 0.001 ns.
 
 Resets
 ------
@@ -173,12 +199,51 @@ Scan
 ----
 
 Eight chains are stitched by location: ``scan_in[6:0]`` to ``scan_out[6:0]``
-on ``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``pclk``, 5,307 flops in
-all (745 or 746 on each ``clk`` chain and 89 on the ``pclk`` chain in
-``r25``). ``scan_en`` = 1 shifts, and ``test_mode`` = 1 routes
+on ``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``pclk``, 5,338 flops in
+all (749 or 750 on each ``clk`` chain and 89 on the ``pclk`` chain in
+``r36``). ``scan_en`` = 1 shifts, and ``test_mode`` = 1 routes
 both resets around their synchronizers and lets ``scan_en`` open every clock
 gate. Sign-off's shift mode holds both at 1 with both clocks at 40 ns, and
 functional mode holds both at 0.
+
+Cell libraries
+--------------
+
+The flow repairs the block with the kit's cell Liberty (revision 0.1.4), and
+``make views`` writes the timing models (``aml_*.lib``) from it. Sign-off
+times the block with the flow platform's copy (revision 0.1.3), which reads
+0.12 to 0.13 ns faster on the slowest paths at the slow corner. The block
+meets setup and hold in both. From the final databases of run ``r36``, the
+worst of func and shift mode (``build/BLOCK/reports/final_corners.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, cell Liberty
+     - setup, slow corner
+     - hold, fast corner
+     - hold, slow corner
+   * - A, kit 0.1.4 (models)
+     - +0.069 ns
+     - +0.048 ns
+     - +0.111 ns
+   * - A, platform 0.1.3 (sign-off)
+     - +0.188 ns
+     - +0.055 ns
+     - +0.129 ns
+   * - B, kit 0.1.4 (models)
+     - +0.068 ns
+     - +0.049 ns
+     - +0.123 ns
+   * - B, platform 0.1.3 (sign-off)
+     - +0.202 ns
+     - +0.058 ns
+     - +0.139 ns
+
+A chip team that times the netlist and SPEF with either revision of the cell
+library, or reads the models beside it, sees the block meet its clocks.
+Sign-off of ``r36`` leaves one item open, the clock slew of one register
+(see the README's status).
 
 SRAM views
 ----------
@@ -216,8 +281,9 @@ Views
      - ``aml_slow.spef``, ``aml_typ.spef``, ``aml_fast.spef``
      - flat timing with the netlist
    * - constraints
-     - ``aml_func.sdc``, ``aml_shift.sdc``
-     - the block's modes
+     - ``aml_func_slow.sdc``, ``aml_func_typ.sdc``, ``aml_func_fast.sdc``,
+       ``aml_shift_slow.sdc``, ``aml_shift_typ.sdc``, ``aml_shift_fast.sdc``
+     - the block's modes at each corner, standing alone
    * - pin order
      - ``aml_pins.csv``
      - pin placement of the chip and its checks
