@@ -61,10 +61,12 @@ route_picture: gds
 
 # SIGN-OFF
 # The sign-off command on the final database and GDS, then the project's own checks of what it does not
-# measure. Every part runs, and the target fails if any of them failed.
+# measure. Every part runs, and the target fails if any of them failed. A release run adds its bars and
+# records its figures in the same run: make signoff SIGNOFF_ARGS="--release --record"
+SIGNOFF_ARGS ?=
 signoff_block: gds final_timing
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/$(BLOCK) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(BLOCK) || status=1; \
 	$(MAKE) --no-print-directory -k own_checks BLOCK=$(BLOCK) || status=1; \
 	exit $$status
 

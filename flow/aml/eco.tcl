@@ -23,8 +23,11 @@ set port_clock_buffer  sg13g2_buf_2
 set port_gate_cell     sg13g2_slgcp_1         ;# the clock gate cell of clock.tcl
 set port_gate_radius   400                    ;# um from a late gate to its new tree net
 set port_clock_max_slew 0.15                  ;# ns at the slow corner on a net that takes a late register
-set clock_pin_max_slew 0.22                  ;# ns at the slow corner, where the clock pins read 1.4 to 1.7 times their typical slew (150 ps limit)
-set clock_pin_radius   150                    ;# um from a slow clock pin to the leaf buffer it may move to
+set port_clock_buffers 3                     ;# most buffers in series on one leaf net's early port registers
+# In r36 the clock pins read 1.35 to 1.68 times their typical slew at the slow corner, the least where the
+# wire dominates (u_edgefit.acc[6]: 0.214 ns slow, 0.158 typical, against sign-off's 150 ps at typical)
+set clock_pin_max_slew 0.18                  ;# ns at the slow corner, 0.133 typical at the least ratio
+set clock_pin_buffer   sg13g2_buf_4
 set port_gate_fanout   8                      ;# loads a tree net may have, Liberty's fanout limit
 set port_gate_share    0.5                    ;# share of a gate's registers that must be late port registers to move it
 set port_clock_skip    {rst_n presetn scan_en test_mode}   ;# inputs without port registers of their own

@@ -110,8 +110,10 @@ proc buffer_macro_pins {pins} {
 # PORT REGISTER CLOCKS
 # The receiver and the sink are balanced to the mean clk arrival, so the registers behind the pixel
 # inputs and ahead of the result outputs must arrive near it. The gated subtrees make some of them
-# early, and each leaf net's early port registers get one buffer in their clock pins. Where a clock
-# gate's port registers arrive late, the gate's clock input moves to an earlier net of the tree.
+# early, and each leaf net's early port registers get buffers in series in their clock pins, until the
+# earliest of them is no more than port_clock_advance before the mean: in r36 one buffer left
+# u_pixin.in_sof 0.380 ns early at the slow corner, outside the 0.3 ns window. Where a clock gate's port
+# registers arrive late, the gate's clock input moves to an earlier net of the tree.
 proc port_register_clock_pins {} {
     set pins {}
     set inputs [lmap port [all_inputs] {
@@ -382,11 +384,28 @@ proc retap_late_gates {late} {
     return $moved
 }
 
+# The arrivals are read again after each buffer, with the new net's pins as its only load
 proc buffer_port_clocks {early} {
+    lassign [spread [lindex [register_clock_arrivals clk] 0]] low mean high
+    set buffers 0
     dict for {net pins} $early {
-        insert_buffer -buffer_cell $::port_clock_buffer -load_pins $pins -buffer_name port_clock_buffer
+        set names [lmap pin $pins {get_full_name $pin}]
+        for {set count 0} {$count < $::port_clock_buffers} {incr count} {
+            set pins [lmap name $names {get_pins $name}]
+            set earliest [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+            if {$earliest >= $mean - $::port_clock_advance} {
+                break
+            }
+            insert_buffer -buffer_cell $::port_clock_buffer -load_pins $pins -buffer_name port_clock_buffer
+            incr buffers
+        }
+        set earliest [tcl::mathfunc::min {*}[lmap name $names {get_property [get_pins $name] arrival_max_rise}]]
+        if {$earliest < $mean - $::port_clock_advance} {
+            utl::warn FLW 145 [format "port registers of %s still %.3f ns before the mean after %d buffers" \
+                $net [expr {$mean - $earliest}] $count]
+        }
     }
-    utl::info FLW 85 "[llength [concat {*}[dict values $early]]] port registers on [dict size $early] clock nets delayed"
+    utl::info FLW 85 "[llength [concat {*}[dict values $early]]] port registers on [dict size $early] clock nets delayed by $buffers buffers"
 }
 
 # A round can leave timing worse than the one before it, since the nets it routes again take new
@@ -620,10 +639,10 @@ if {$rounds && $best_round == $rounds} {
 # CLOCK PIN PASS
 # A register whose clock pin hangs at the far end of its leaf net can break sign-off's clock slew limit
 # (150 ps at the typical corner): in r35 u_edgefit.acc[6] sat 100 um from the seven other loads of its
-# leaf and had 178 ps. Each register clock pin over clock_pin_max_slew at the slow corner moves to the
-# nearest leaf net of its own clock gate that fits a register (net_fits_register) and lies within
-# clock_pin_radius, and only the nets that this changes are routed again. Ungated registers are only
-# reported, since a leaf net of another clock could be nearer.
+# leaf and had 178 ps. In r36 it was moved to the nearest leaf of its own gate that fitted, 121 um from
+# that leaf's driver, and still had 157 ps. Now the register clock pins of each leaf net that are over
+# clock_pin_max_slew at the slow corner get a buffer of their own beside the net's driver, which takes
+# the long wire off the leaf, and only the nets that this changes are routed again.
 proc slow_clock_pins {} {
     set pins {}
     foreach pin [all_registers -clock_pins] {
@@ -635,40 +654,26 @@ proc slow_clock_pins {} {
     return $pins
 }
 
-proc leaf_net_near {iterm} {
-    set gate [clock_gate_of $iterm]
-    if {$gate eq ""} {
-        return ""
-    }
+proc buffer_slow_clock_pins {pins} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [[$iterm getInst] getLocation] x y
-    set best ""
-    set best_distance [expr {$::clock_pin_radius * $dbu}]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set output [$inst findITerm X]
-        set net [$output getNet]
-        if {$net eq "NULL" || $net eq [$iterm getNet] || [$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        lassign [$inst getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$distance >= $best_distance || [llength [$net getITerms]] - 1 >= $::port_gate_fanout} {
-            continue
-        }
-        set sample [lindex [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}] 0]
-        if {$sample eq "" || [[[$sample getInst] getMaster] isBlock] || [clock_gate_of $sample] ne $gate
-            || ![string match sg13g2_sdf* [[[$sample getInst] getMaster] getName]]} {
-            continue
-        }
-        if {[net_fits_register $net $iterm]} {
-            set best $net
-            set best_distance $distance
-        }
+    set nets {}
+    foreach pin $pins {
+        dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
     }
-    return $best
+    dict for {net loads} $nets {
+        set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            utl::warn FLW 142 "clock net $net has no driving cell, and its slow clock pins keep their slew"
+            continue
+        }
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+        foreach pin $loads {
+            utl::info FLW 143 [format "%s (%.3f ns of clock slew) gets a buffer beside %s, the driver of %s" \
+                [get_full_name $pin] [get_property $pin slew_max] [get_full_name $driver] $net]
+        }
+        insert_buffer -buffer_cell $::clock_pin_buffer -load_pins $loads -buffer_name clock_pin_buffer \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
 }
 
 if {$rounds && $best_round == $rounds} {
@@ -678,25 +683,17 @@ if {$rounds && $best_round == $rounds} {
         set before_pins [net_pins]
         remove_fillers
         global_route -start_incremental
-        foreach pin $pins {
-            set iterm [sta::sta_to_db_pin $pin]
-            set net [leaf_net_near $iterm]
-            if {$net eq ""} {
-                utl::warn FLW 142 [format "%s has %.3f ns of clock slew and no leaf net near it" [get_full_name $pin] \
-                    [get_property $pin slew_max]]
-                continue
-            }
-            utl::info FLW 143 [format "%s (%.3f ns of clock slew) moved from %s to %s" [get_full_name $pin] \
-                [get_property $pin slew_max] [[$iterm getNet] getName] [$net getName]]
-            $iterm disconnect
-            $iterm connect $net
-        }
+        buffer_slow_clock_pins $pins
         detailed_placement
         reroute_changes $before $before_pins "clock pin pass"
         read_routed_parasitics
         lassign [worst_slacks] setup hold
+        set left [slow_clock_pins]
         utl::info FLW 80 [format "after the clock pin pass: worst setup slack %.3f ns, worst hold slack %.3f ns, %d clock pins over %.3f ns" \
-            $setup $hold [llength [slow_clock_pins]] $clock_pin_max_slew]
+            $setup $hold [llength $left] $clock_pin_max_slew]
+        if {[llength $left]} {
+            utl::warn FLW 146 "clock pins still over $clock_pin_max_slew ns at the slow corner: [lmap pin $left {get_full_name $pin}]"
+        }
     } else {
         utl::info FLW 144 "no register clock pin over $clock_pin_max_slew ns of slew"
     }
