@@ -28,6 +28,8 @@ set port_clock_buffers 3                     ;# most buffers in series on one le
 # wire dominates (u_edgefit.acc[6]: 0.214 ns slow, 0.158 typical, against sign-off's 150 ps at typical)
 set clock_pin_max_slew 0.18                  ;# ns at the slow corner, 0.133 typical at the least ratio
 set clock_pin_buffer   sg13g2_buf_4
+set clock_pin_cluster  40                     ;# um around the farthest load of a slow leaf net that moves with it
+set clock_pin_passes   2
 set port_gate_fanout   8                      ;# loads a tree net may have, Liberty's fanout limit
 set port_gate_share    0.5                    ;# share of a gate's registers that must be late port registers to move it
 set port_clock_skip    {rst_n presetn scan_en test_mode}   ;# inputs without port registers of their own

@@ -401,7 +401,7 @@ proc buffer_port_clocks {early} {
         }
         set earliest [tcl::mathfunc::min {*}[lmap name $names {get_property [get_pins $name] arrival_max_rise}]]
         if {$earliest < $mean - $::port_clock_advance} {
-            utl::warn FLW 145 [format "port registers of %s still %.3f ns before the mean after %d buffers" \
+            utl::warn FLW 147 [format "port registers of %s still %.3f ns before the mean after %d buffers" \
                 $net [expr {$mean - $earliest}] $count]
         }
     }
@@ -640,9 +640,12 @@ if {$rounds && $best_round == $rounds} {
 # A register whose clock pin hangs at the far end of its leaf net can break sign-off's clock slew limit
 # (150 ps at the typical corner): in r35 u_edgefit.acc[6] sat 100 um from the seven other loads of its
 # leaf and had 178 ps. In r36 it was moved to the nearest leaf of its own gate that fitted, 121 um from
-# that leaf's driver, and still had 157 ps. Now the register clock pins of each leaf net that are over
-# clock_pin_max_slew at the slow corner get a buffer of their own beside the net's driver, which takes
-# the long wire off the leaf, and only the nets that this changes are routed again.
+# that leaf's driver, and still had 157 ps. The long wire slows every load of the leaf: in r37's first
+# trial the seven near loads of acc[6]'s leaf read 0.207 ns at the slow corner, and 0.065 ns in r36 once
+# acc[6] had left it. So on each leaf net with a register clock pin over clock_pin_max_slew at the slow
+# corner, the register farthest from the driver and every load within clock_pin_cluster of it (antenna
+# diodes of that wire too) move to a buffer of their own beside the driver. Only the nets that this
+# changes are routed again, and the pass repeats up to clock_pin_passes times while pins are left.
 proc slow_clock_pins {} {
     set pins {}
     foreach pin [all_registers -clock_pins] {
@@ -654,48 +657,75 @@ proc slow_clock_pins {} {
     return $pins
 }
 
+proc distance_um {first second} {
+    lassign $first x1 y1
+    lassign $second x2 y2
+    return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 proc buffer_slow_clock_pins {pins} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set nets {}
     foreach pin $pins {
-        dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
     }
-    dict for {net loads} $nets {
+    foreach net [dict keys $nets] {
         set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
         if {$driver eq ""} {
             utl::warn FLW 142 "clock net $net has no driving cell, and its slow clock pins keep their slew"
             continue
         }
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
-        foreach pin $loads {
-            utl::info FLW 143 [format "%s (%.3f ns of clock slew) gets a buffer beside %s, the driver of %s" \
-                [get_full_name $pin] [get_property $pin slew_max] [get_full_name $driver] $net]
+        set origin [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
+        set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+        set locations [lmap pin $loads {[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation}]
+        set far_location $origin
+        foreach pin $loads location $locations {
+            if {![string match sg13g2_antenna* [get_property [get_cells -of_objects $pin] ref_name]]
+                && [distance_um $origin $location] > [distance_um $origin $far_location]} {
+                set far_location $location
+            }
         }
-        insert_buffer -buffer_cell $::clock_pin_buffer -load_pins $loads -buffer_name clock_pin_buffer \
+        set moved {}
+        foreach pin $loads location $locations {
+            if {[distance_um $far_location $location] <= $::clock_pin_cluster} {
+                lappend moved $pin
+                utl::info FLW 143 [format "%s (%.3f ns of slew, %.0f um from the driver) moves to a buffer beside %s, the driver of %s" \
+                    [get_full_name $pin] [get_property $pin slew_max] [distance_um $origin $location] \
+                    [get_full_name $driver] $net]
+            }
+        }
+        if {[llength $moved] == [llength $loads]} {
+            utl::warn FLW 145 [format "the loads of %s lie within %.0f um of each other, so a buffer would not shorten its wire" \
+                $net $::clock_pin_cluster]
+            continue
+        }
+        lassign $origin x y
+        insert_buffer -buffer_cell $::clock_pin_buffer -load_pins $moved -buffer_name clock_pin_buffer \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
 }
 
 if {$rounds && $best_round == $rounds} {
     set pins [slow_clock_pins]
-    if {[llength $pins]} {
+    if {![llength $pins]} {
+        utl::info FLW 144 "no register clock pin over $clock_pin_max_slew ns of slew"
+    }
+    for {set pass 1} {$pass <= $clock_pin_passes && [llength $pins]} {incr pass} {
         set before [cell_states]
         set before_pins [net_pins]
         remove_fillers
         global_route -start_incremental
         buffer_slow_clock_pins $pins
         detailed_placement
-        reroute_changes $before $before_pins "clock pin pass"
+        reroute_changes $before $before_pins "clock pin pass $pass"
         read_routed_parasitics
         lassign [worst_slacks] setup hold
-        set left [slow_clock_pins]
-        utl::info FLW 80 [format "after the clock pin pass: worst setup slack %.3f ns, worst hold slack %.3f ns, %d clock pins over %.3f ns" \
-            $setup $hold [llength $left] $clock_pin_max_slew]
-        if {[llength $left]} {
-            utl::warn FLW 146 "clock pins still over $clock_pin_max_slew ns at the slow corner: [lmap pin $left {get_full_name $pin}]"
-        }
-    } else {
-        utl::info FLW 144 "no register clock pin over $clock_pin_max_slew ns of slew"
+        set pins [slow_clock_pins]
+        utl::info FLW 80 [format "after clock pin pass %d: worst setup slack %.3f ns, worst hold slack %.3f ns, %d clock pins over %.3f ns" \
+            $pass $setup $hold [llength $pins] $clock_pin_max_slew]
+    }
+    if {[llength $pins]} {
+        utl::warn FLW 146 "clock pins still over $clock_pin_max_slew ns at the slow corner: [lmap pin $pins {get_full_name $pin}]"
     }
 }
 check_antennas -report_file $build/reports/eco_antennas.rpt
