@@ -27,7 +27,10 @@ set port_clock_buffers 3                     ;# most buffers in series on one le
 # In r36 the clock pins read 1.35 to 1.68 times their typical slew at the slow corner, the least where the
 # wire dominates (u_edgefit.acc[6]: 0.214 ns slow, 0.158 typical, against sign-off's 150 ps at typical)
 set clock_pin_max_slew 0.18                  ;# ns at the slow corner, 0.133 typical at the least ratio
-set clock_pin_buffer   sg13g2_buf_4
+# The wire from a leaf's driver to its far registers measured 0.11 to 0.18 pF in r37's first trial. A buf_4
+# beside the driver left u_edgefit.acc[6] at 0.329 ns of clock slew (slow corner) and a path from the
+# delayed u_edgefit.shifting at -0.159 ns; a buf_16 in its place in the same database, 0.148 ns and +0.069.
+set clock_pin_buffer   sg13g2_buf_16
 set clock_pin_cluster  40                     ;# um around the farthest load of a slow leaf net that moves with it
 set clock_pin_passes   2
 set port_gate_fanout   8                      ;# loads a tree net may have, Liberty's fanout limit
