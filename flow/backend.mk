@@ -26,7 +26,8 @@ detail_route: global_route
 # TIMING ECO ON THE ROUTED DATABASE
 eco: $(ROUTED_STAGE)
 	$(STAGE) eco $(BUILD)/5_2_eco.odb -- $(BUILD)/5_route.odb flow/lib/common.tcl flow/lib/corners.tcl \
-	    flow/lib/eco.tcl $(ECO) $(SETUP) sdc/$(DESIGN)_func.sdc -- $(FLOW_ENV) $(OPENROAD) flow/lib/eco.tcl
+	    flow/lib/eco.tcl $(ECO) $(if $(BASE_BLOCK),flow/$(BASE_BLOCK)/eco.tcl) $(SETUP) sdc/$(DESIGN)_func.sdc -- \
+	    $(FLOW_ENV) $(OPENROAD) flow/lib/eco.tcl
 
 # FINAL DATABASE AND REPORTS
 final: eco
