@@ -28,15 +28,15 @@ so, and it is listed in ``tb/pending`` or ``signoff/pending``.
      - LB0 over LB1 at the north-west, template and fit SRAMs at the
        north-east, a north gap of at least 200 um free of macros.
      - ``checks/placement.tcl`` (north corners, north gap of 825.97 um in
-       ``r36``), global-route overflow 0 and a clean route, first in
-       ``r14`` (``runs/r13_r14_route.rst``) and again in ``r36``
+       ``r37``), global-route overflow 0 and a clean route, first in
+       ``r14`` (``runs/r13_r14_route.rst``) and again in ``r37``
    * - 2
      - Banks rotated by 90 degrees turn their Metal4 supply bars parallel to
        the Metal5 straps, so no via reaches them.
      - high
      - Banks only R0 or MX, in facing pairs stacked two high.
      - floorplan check (orientation), ``check_power_grid`` in the flow, and
-       sign-off ``macros`` and ``grid`` on both revisions in ``r36``
+       sign-off ``macros`` and ``grid`` on both revisions in ``r37``
    * - 3
      - After a 128 x 64 frame, a 64 x 48 frame with its mark at (24, 24) was
        scored at template positions that read the old frame; border reads of
@@ -51,7 +51,7 @@ so, and it is listed in ``tb/pending`` or ``signoff/pending``.
      - high
      - Strip of floor(H (1 - U_A / 0.55) / 3.78) rows from the measured
        utilization U_A, no macro and no west or east pin in it.
-     - ``checks/placement.tcl`` on the final databases of ``r36``:
+     - ``checks/placement.tcl`` on the final databases of ``r37``:
        band of 39 rows empty on A's frozen outline, 48.5% of A's core and
        53.3% of B's core filled after routing
    * - 5
@@ -101,8 +101,8 @@ so, and it is listed in ``tb/pending`` or ``signoff/pending``.
      - About 400 delay cells budgeted at the SRAM inputs; the early tap
        stays for the read path.
      - sign-off hold over all endpoints, the SRAM inputs included:
-       +0.055 and +0.129 ns at the fast and slow corners on A in ``r36``,
-       +0.058 and +0.139 ns on B
+       +0.053 and +0.129 ns at the fast and slow corners on A and on B in
+       ``r37``
    * - 11
      - Saturating the Sobel magnitude to 8 bits stores 255 for every
        gradient across an edge of more than 64 levels, so a box moved by 0.4
@@ -142,7 +142,7 @@ so, and it is listed in ``tb/pending`` or ``signoff/pending``.
      - The flag passes two more ``pclk`` flip-flops without the asynchronous
        set before the slave uses it.
      - ``reset_core``; sign-off ``crossings`` on both revisions in
-       ``r36``
+       ``r37``
    * - 15
      - Settings and template written while a mark is processed mix two
        configurations in one result, and a template load can be overtaken by
@@ -176,8 +176,8 @@ so, and it is listed in ``tb/pending`` or ``signoff/pending``.
        the 55% ceiling, so B's ECO could cross it.
      - medium
      - The ceiling applies to the routed design, whose cells are well below the
-       frozen area (53.3% of B's core in ``r36``). The placement check
-       measures B's final database.
+       frozen area (53.3% of B's core in ``r37``, where B runs no ECO
+       round). The placement check measures B's final database.
      - ``checks/placement.tcl`` (utilization placed) on B's final database
    * - 19
      - 39 rows is an odd count. Rows rebuilt by a new floorplan would start

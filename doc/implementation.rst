@@ -315,7 +315,10 @@ does nothing (``runs/r20_closure.rst``).
 The receiver and the sink are balanced to the mean arrival, so the ECO
 works on the port registers of every data port (``port_clock_skip`` lists
 the inputs that have none). Each leaf net whose port registers arrive more
-than 0.2 ns before the mean gets a buffer in their clock pins. A clock gate
+than 0.2 ns before the mean gets ``buf_2`` cells in series in their clock
+pins, read again after each one, until the earliest of them is within
+0.2 ns, at most three (``port_clock_buffers``); in ``r36`` one buffer had
+left ``u_pixin.in_sof`` 0.380 ns early, outside the 0.3 ns window. A clock gate
 at least half of whose registers are port registers more than 0.2 ns late
 moves its clock input to an earlier ungated tree net within 400 um. Every
 other late port register moves its clock pin up its own subtree, to the
@@ -366,9 +369,20 @@ two ``buf_1`` fanout buffers over the Liberty's 300 fF, so the driver of
 every net with a pin over the Liberty limits (the flow's own 0.75 ns slew
 limit set aside) takes the next larger size; design repair there split
 nets whose diodes it counted as fanout and cost 0.36 ns of setup in
-``r34``. Then every gated register whose clock pin has more than 0.22 ns of
-slew at the slow corner moves to the nearest leaf net of its own gate
-within 150 um (``acc[6]`` in ``r36``, 178 to 157 ps at the typical corner).
+``r34``. Then a clock pin pass looks for register clock pins over 0.18 ns
+of slew at the slow corner (sign-off's limit is 150 ps at the typical
+corner, and the pins read 1.35 to 1.68 times their typical slew at the slow
+corner in ``r36``, the least where the wire dominates). On each such leaf
+net, the register farthest from the driver and every load within 40 um of
+it move to a ``buf_16`` beside the driver, so that the leaf's own loads no
+longer see the long wire; the pass repeats once if pins are left. In
+``r36`` the pass instead moved ``acc[6]`` to the nearest leaf of its gate,
+178 to 157 ps at the typical corner, which was not enough. In the first
+trial of the buffer (``r37``'s) the wires to the far registers measured
+0.11 to 0.18 pF, and a ``buf_4`` left ``acc[6]`` at 0.329 ns at the slow
+corner and a path from the delayed ``u_edgefit.shifting`` at -0.159 ns;
+a ``buf_16`` in its place in the same database gave 0.148 ns and
++0.069 ns (``runs/r37_release_1_1.rst``).
 A late port register moves up its subtree only onto a net whose driver lies
 within 400 um and whose pins have at most 0.15 ns of slew at the slow
 corner, since in ``r32`` two registers moved onto an upper net of the
@@ -600,8 +614,16 @@ and core and moves the pins on A's south edge, which must be exactly the 41
 ``trig_*`` pins. It cuts the grid and lists every net with a wire point in
 the strip, destroys those wires and routes the nets again, with the same
 antenna repair as A. B's ECO and final stages then run as A's,
-with B's own settings in ``flow/aml_b/``. Macros, placement and routing may
-change, but the direct approach keeps them.
+with B's own settings in ``flow/aml_b/``, which source A's ECO settings and
+run no ECO round: B's routed database carries A's repairs, clock pin
+buffers and port clock buffers, and in ``r37`` it met setup and hold in the
+flow's view (+0.067 and +0.032 ns with the kit's Liberty), while a round took
+setup to -0.329 ns through one fanout buffer that design repair placed
+for the flow's own slew limit. The ECO keeps the routed database in place
+of a worse round only where the round has no port clock work to do, and
+two late port registers that no net fits count as such work, so the round
+is turned off for B rather than left to be kept. Macros, placement and
+routing may change, but the direct approach keeps them.
 
 Clock tree and grid in the shorter core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

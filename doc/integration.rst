@@ -104,11 +104,11 @@ sink and the APB master must be clocked at that arrival:
    :header-rows: 1
 
    * - clock
-     - register arrival, slow corner (``r36``)
+     - register arrival, slow corner (``r37``)
      - mean
    * - ``clk``
-     - 1.665 to 2.672 ns
-     - 2.157 ns
+     - 1.666 to 2.661 ns
+     - 2.156 ns
    * - ``pclk``
      - 0.878 to 0.909 ns
      - 0.886 ns
@@ -159,9 +159,9 @@ for ``-max`` and its early arrival for ``-min`` (input delays), or less them
 (output delays). The clocks are propagated. ``make views`` times the view
 netlist and parasitics with each hand-off file and with the repository's SDC
 and requires the same slack on every port, path group and in all, within
-0.025 ns. The arrivals in the files of run ``r36`` (the candidate for release
-1.1, not released yet), from its final database with the kit's Liberty and
-each corner's own parasitics, are:
+0.025 ns. The arrivals in the files of run ``r37`` (release 1.1), from its
+final database with the kit's Liberty and each corner's own parasitics,
+are:
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +170,7 @@ each corner's own parasitics, are:
      - ``clk`` mean, late, early (ns)
      - ``pclk`` mean, late, early (ns)
    * - slow
-     - 2.030, 2.150, 1.911
+     - 2.030, 2.152, 1.910
      - 0.836, 0.886, 0.786
    * - typical
      - 1.283, 1.355, 1.198
@@ -179,7 +179,7 @@ each corner's own parasitics, are:
      - 0.861, 0.912, 0.802
      - 0.353, 0.376, 0.331
 
-These are revision A's; B's differ from them by at most 0.001 ns.
+These are revision A's; B's files hold the same figures.
 
 Resets
 ------
@@ -201,7 +201,7 @@ Scan
 Eight chains are stitched by location: ``scan_in[6:0]`` to ``scan_out[6:0]``
 on ``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``pclk``, 5,338 flops in
 all (749 or 750 on each ``clk`` chain and 89 on the ``pclk`` chain in
-``r36``). ``scan_en`` = 1 shifts, and ``test_mode`` = 1 routes
+``r37``). ``scan_en`` = 1 shifts, and ``test_mode`` = 1 routes
 both resets around their synchronizers and lets ``scan_en`` open every clock
 gate. Sign-off's shift mode holds both at 1 with both clocks at 40 ns, and
 functional mode holds both at 0.
@@ -213,8 +213,10 @@ The flow repairs the block with the kit's cell Liberty (revision 0.1.4), and
 ``make views`` writes the timing models (``aml_*.lib``) from it. Sign-off
 times the block with the flow platform's copy (revision 0.1.3), which reads
 0.12 to 0.13 ns faster on the slowest paths at the slow corner. The block
-meets setup and hold in both. From the final databases of run ``r36``, the
-worst of func and shift mode (``build/BLOCK/reports/final_corners.txt``):
+meets setup and hold in both. From the final databases of run ``r37``
+(release 1.1), the worst of func and shift mode: the kit's from the flow's
+final reports (``build/BLOCK/reports/final_corners.txt``), the platform's
+from sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -224,26 +226,27 @@ worst of func and shift mode (``build/BLOCK/reports/final_corners.txt``):
      - hold, fast corner
      - hold, slow corner
    * - A, kit 0.1.4 (models)
-     - +0.069 ns
-     - +0.048 ns
+     - +0.067 ns
+     - +0.045 ns
      - +0.111 ns
    * - A, platform 0.1.3 (sign-off)
-     - +0.188 ns
-     - +0.055 ns
+     - +0.221 ns
+     - +0.053 ns
      - +0.129 ns
    * - B, kit 0.1.4 (models)
-     - +0.068 ns
-     - +0.049 ns
-     - +0.123 ns
+     - +0.067 ns
+     - +0.045 ns
+     - +0.111 ns
    * - B, platform 0.1.3 (sign-off)
-     - +0.202 ns
-     - +0.058 ns
-     - +0.139 ns
+     - +0.221 ns
+     - +0.053 ns
+     - +0.129 ns
 
 A chip team that times the netlist and SPEF with either revision of the cell
 library, or reads the models beside it, sees the block meet its clocks.
-Sign-off of ``r36`` leaves one item open, the clock slew of one register
-(see the README's status).
+Sign-off of ``r37`` passes on both revisions under the release bars. B's
+figures equal A's here, since B keeps A's routing outside the strip and
+runs no ECO round of its own.
 
 SRAM views
 ----------

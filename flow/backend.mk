@@ -62,8 +62,9 @@ route_picture: gds
 
 # SIGN-OFF
 # The sign-off command on the final database and GDS, then the project's own checks of what it does not
-# measure. Every part runs, and the target fails if any of them failed. A release run adds its bars and
-# records its figures in the same run: make signoff SIGNOFF_ARGS="--release --record"
+# measure. Every part runs, and the target fails if any of them failed. A release run applies the release
+# bars with make signoff SIGNOFF_ARGS=--release; the sign-off command records figures (--record) only in a
+# run of its own.
 SIGNOFF_ARGS ?=
 signoff_block: gds final_timing
 	status=0; \

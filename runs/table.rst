@@ -390,3 +390,12 @@ markers. Cell area is without fill.
      - 0
      - 762,707 / 763,403
      - ``r27_r36_kit_library.rst``
+   * - r37
+     - release 1.1, A and B
+     - +0.067 / +0.067 (final, kit); +0.221 / +0.221 (sign-off)
+     - 0
+     - +0.045 / +0.045 (final, kit)
+     - 0
+     - 0
+     - 762,955 / 762,961
+     - ``r37_release_1_1.rst``
