@@ -407,8 +407,13 @@ shift mode holds both at 1 with both clocks at 40 ns. The reset ports are
 bounded at 3.0 ns from the clock edge itself (10 ns in shift mode), so the
 bound does not shrink by the insertion delay. In functional mode the scan
 ports take half a period of their chain's clock only so that every port has
-a budget. The flow reads the functional SDC with ``scan_en`` and
-``test_mode`` free and timed as ``clk`` inputs from the mean clock arrival,
+a budget. Both modes set a maximum transition of 0.75 ns on the design,
+well under the 2.5 ns of the cell Liberty, so that long nets get
+repeaters. The flow takes its slew limit (``flow_max_slew``) from the
+functional SDC, and sign-off requires the limit in every mode
+(``max_slew_ns``) and holds every pin to it at every corner. The flow reads
+the functional SDC with ``scan_en`` and ``test_mode`` free and timed as
+``clk`` inputs from the mean clock arrival,
 so that port buffering and repair reach the clock gates' test inputs, the
 reset bypass and the shift paths. Timed from the clock edge, hold repair
 delayed ``scan_en`` by 1.8 ns in ``r13`` and broke its setup. Both sign-off

@@ -24,6 +24,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# DESIGN RULES
+# Every pin is held to 0.75 ns of slew, well under the cell Liberty's 2.5 ns, so that long nets get
+# repeaters. The flow repairs to this value.
+set_max_transition 0.75 [current_design]
+
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set pclk_outside [at_mean_arrival pclk]

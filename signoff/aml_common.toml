@@ -15,6 +15,11 @@ sdc = ["sdc/aml_func.sdc"]
 name = "shift"
 sdc = ["sdc/aml_shift.sdc"]
 
+# DESIGN RULES
+# Both mode SDCs hold every pin to the flow's slew limit, and a run fails if one drops it
+[timing]
+max_slew_ns = 0.75
+
 # SCAN PORT BUDGETS
 # In func the chains carry nothing, and the SDC gives the scan ports half a period of their chain's clock
 # only so that every port has a budget.

@@ -26,6 +26,14 @@ set pass_buffer {sg13g2_buf_1 A X}
 
 # CONSTRAINTS
 set flow_sdc sdc/aml_func.sdc
+# Design repair works to the transition limit that the SDC sets and sign-off holds every pin to
+set sdc_channel [open $flow_sdc]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+if {![regexp -line {^set_max_transition\s+([0-9.]+)\s+\[current_design\]\s*$} $sdc_text -> flow_max_slew]} {
+    error "$flow_sdc sets no max transition on the design"
+}
+unset sdc_channel sdc_text
 
 # SYNTHESIS
 set abc_script "+strash;dch;map,{D},-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
@@ -46,7 +54,6 @@ set scan_chains      8
 # PLACEMENT
 set place_threads  8
 set place_density  0.60
-set flow_max_slew  0.75                      ;# ns, tighter than the Liberty limit so long nets get repeaters
 set chain_radius   10.0                      ;# um, rebuffer cells this close in series are one chain
 
 # SCAN

@@ -37,7 +37,6 @@ proc read_flow_sdc {} {
     # paths get the shift period here. Under the clk period, the paths to the clock gates' test enables
     # failed by 1 ns after the routing ECO, where the gates sit a nanosecond up the tree.
     set_max_delay $::scan_enable_budget -from [get_ports scan_en]
-    set_max_transition $::flow_max_slew [current_design]
 }
 
 # check_setup in full. Scan inputs that are not stitched yet have no net and count as unconstrained

@@ -51,14 +51,13 @@ set out [open $::env(OUT) w]
 puts $out "view,scene,pin,root,slew,violators_in_view"
 
 # FLOW VIEW
-# As the flow times the block: scan_en and test_mode free, the tighter slew limit. Then the same pins
+# As the flow times the block: scan_en and test_mode free, and the SDC's slew limit. Then the same pins
 # timed free against the Liberty limits alone, whose default transition limit is 2.5074 ns.
 if {$view eq "flow"} {
     read_sdc sdc/${design}_func.sdc
     set test_ports [get_ports {scan_en test_mode}]
     unset_case_analysis $test_ports
     set_input_delay {*}[at_mean_arrival clk] 0.0 $test_ports
-    set_max_transition $flow_max_slew [current_design]
     set flow_pins [violators]
     foreach pin $flow_pins {
         puts $out [join [list flow $scene $pin [net_root $pin] [format %.3f [get_property [get_pins $pin] slew_max]] \
