@@ -250,6 +250,7 @@ def balanced(text):
 ARRIVAL = re.compile(r"set (\w+) \[at_mean_arrival (\w+)\]$")
 COUNTED_BUDGET = re.compile(r"(set_input_delay|set_output_delay) \{\*\}\$(\w+) ((?:-[a-z_]+ )*)(-?[0-9]*\.?[0-9]+) (\S.*)$")
 TREE_BUILT = re.compile(r"if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\}\s*\{(.*)\}$", re.S)
+MAX_TRANSITION = re.compile(r"set_max_transition (-?[0-9]*\.?[0-9]+) \[current_design\]$")
 PLAIN_BUDGET = re.compile(r"(set_input_delay|set_output_delay) -clock (\w+) -(max|min) ((?:-[a-z_]+ )*)(-?[0-9]*\.?[0-9]+) (\S.*)$")
 
 
@@ -798,6 +799,29 @@ def main():
         problems.append(str(error))
     report("sdc", problems, "%d hand-off SDCs equal their mode's SDC but for budgets moved by one arrival per "
            "clock and side, model SDC without set_driving_cell" % len(handoff))
+
+    # DESIGN RULES
+    # A hand-off SDC without the transition limit leaves a chip's timer to the cell Liberty's 2.5 ns
+    problems = []
+    limits = {}
+    for (sdc, name), written in sorted(handoff.items()):
+        label = "%s %s" % (modes[sdc], name)
+        try:
+            commands = tcl_commands(read_text(written), written)
+        except Unreadable as error:
+            problems.append(str(error))
+            continue
+        values = [float(match.group(1)) for match in map(MAX_TRANSITION.match, commands) if match]
+        if len(values) != 1:
+            problems.append("%s: %s set_max_transition on the design, one expected"
+                            % (label, len(values) if values else "no"))
+            continue
+        limits[label] = values[0]
+    if len(set(limits.values())) > 1:
+        problems.append("the max transition differs: %s"
+                        % ", ".join("%s %g ns" % item for item in sorted(limits.items())))
+    report("max transition", problems, "%d hand-off SDCs hold the design to %s ns of slew"
+           % (len(limits), "/".join("%g" % value for value in sorted(set(limits.values())))))
 
     # FILE REFERENCES
     # No view may name a file: a chip team gets this folder and nothing else

@@ -166,6 +166,11 @@ awk '$1 == "set_input_delay" && $4 == "-max" && $6 == "$pixel_inputs" { $5 = spr
     "$views/${block}_func_slow.sdc" | replace pixel_budget "${block}_func_slow.sdc"
 expect_failure pixel_budget "sdc timing" "func slow input pix_[a-z_]+(\[[0-9]+\])? setup: slack"
 
+# A hand-off SDC that leaves the pins to the Liberty's slew limit
+make_copy dropped_max_transition
+grep -v '^set_max_transition ' "$views/${block}_shift_fast.sdc" | replace dropped_max_transition "${block}_shift_fast.sdc"
+expect_failure dropped_max_transition "max transition" "shift fast: no set_max_transition on the design"
+
 # A Liberty view that reads the kit's
 make_copy liberty_include
 sed '0,/^library/s|^library.*$|&\n  include_file ("/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib") ;|' \

@@ -156,7 +156,9 @@ arrival at the register nearest the mean, through sign-off's SDC script
 (``at_mean_arrival``). In the hand-off files each budget is a plain number
 from the ideal clock edge: the budget above plus that register's late arrival
 for ``-max`` and its early arrival for ``-min`` (input delays), or less them
-(output delays). The clocks are propagated. ``make views`` times the view
+(output delays). The clocks are propagated. Every file sets a maximum
+transition of 0.75 ns on the design, as the repository's SDC does, and
+``make views`` fails a file without it. ``make views`` also times the view
 netlist and parasitics with each hand-off file and with the repository's SDC
 and requires the same slack on every port, path group and in all, within
 0.025 ns. The arrivals in the files of run ``r37`` (release 1.1), from its
