@@ -1,6 +1,6 @@
 # Back-end stages, from the placed database to the GDS. Each reads the database of the stage before it.
 
-.PHONY: scan cts global_route detail_route eco final final_timing path_classes gds check_exceptions check_sources check_faults_final route_picture signoff_block own_checks check_final check_clock
+.PHONY: scan cts global_route detail_route eco final final_timing path_classes power_table gds check_exceptions check_sources check_faults_final route_picture signoff_block own_checks check_final check_clock
 
 # SCAN STITCHING
 scan: place
@@ -100,3 +100,17 @@ check_sources: final
 check_faults_final: final
 	env BLOCK=$(BLOCK) BASE_BLOCK=$(BASE_BLOCK) BASE_BUILD=build/$(BASE_BLOCK) THREADS=$(THREADS) \
 	    checks/faults.sh $(BUILD)/6_final.odb
+
+# POWER AND CLOCK TABLES
+# Sign-off's per-instance power by cell class and unit, the clock trees by level and subtree with the
+# slow-corner register arrivals, and the pins over the flow's slew limit by class and cause. Sign-off
+# must have run on the block, because the target reads its power tables and does not make them.
+POWER_SIGNOFF ?= build/signoff/$(BLOCK)
+POWER_OUT     ?= $(BUILD)/power
+power_table: path_classes
+	mkdir -p $(POWER_OUT)
+	$(FLOW_ENV) ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final_slow.spef PINS=$(BUILD)/paths/electrical_flow_slow.csv \
+	    OUT=$(POWER_OUT) $(OPENROAD) flow/lib/power_classes.tcl > $(POWER_OUT)/power_classes.log
+	$(PYTHON) flow/lib/power_table.py $(POWER_OUT) $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/report.json \
+	    $(BUILD)/paths > $(POWER_OUT)/power_table.rst
+	cat $(POWER_OUT)/power_table.rst
