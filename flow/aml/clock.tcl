@@ -1,6 +1,6 @@
 # TREE
-# Liberty's fanout limit of 8 binds the tree too. Leaf clusters hold 8 sinks at most, and a buffer at
-# every branch point keeps short subtrees from hanging all their leaves on one driver.
+# Liberty's fanout limit of 8 binds the tree too. The tree builder joins only the region roots, the gates
+# and their clusters, and its trunk carries the whole clock, so it keeps 16x buffers.
 set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer     sg13g2_buf_16
 set clock_tree_buffer     sg13g2_buf_16
@@ -12,19 +12,23 @@ set clock_tree_options    {}                 ;# further clock_tree_synthesis opt
 set clock_recentre_distance 20               ;# um, a tree buffer further from the centre of its loads moves
 set max_insertion_delay   3.0                ;# ns, slow corner
 
-# GATE SUBTREES
+# SUBTREES
+# A buffer's load limit puts its output slew near 0.07 ns at the typical corner in every size, and a
+# buf_4 takes half the internal energy of a buf_8 at every edge
+set subtree_buffers       {sg13g2_buf_4 0.045 sg13g2_buf_8 0.09 sg13g2_buf_16 Inf}   ;# pF
+set clock_wire_cap        0.000145           ;# pF/um, the platform's clock wire
+set subtree_leaf_span     160                ;# um, half perimeter of a leaf's registers
 set clock_gate_clusters   {4 300}            ;# clock gates on the tree, by number and diameter in um
 set clock_gate_sinks      100                ;# a gate with more sinks is cloned by location
 # The solver's registers pass 5.4 ns paths between them, and r29's five copies of its gate put up to
 # 0.6 ns of skew under those paths, so that gate keeps one subtree
 set clock_gate_whole      {u_edgefit.u_solver_gate.u_cell}
-set clock_gate_trees      1                  ;# own short subtree under each clock gate
 set clock_gate_cell       sg13g2_slgcp_1
 
 # BALANCE
-# In r20 a window of 0.4 ns narrowed the clk spread from 1.06 to 0.76 ns but put the latest register at
-# 3.092 ns, over the 3.0 ns cap, and hold buffers rose from 520 to 868, so the tree is left as built.
-set clock_balance_window  0                  ;# ns below the latest register arrival, 0 leaves the tree as built
+# With the subtrees of clock.tcl's sizes the latest register is the edge-fit solver's, 2.88 ns at the slow
+# corner after the tree (placement wires), and 22 balance buffers put every other register within 0.45 ns
+set clock_balance_window  0.45               ;# ns below the latest register arrival, 0 leaves the tree as built
 set clock_balance_step    0.12               ;# ns, about one balance buffer at the slow corner
 set clock_balance_rounds  8
 set clock_balance_buffer  sg13g2_buf_4
@@ -32,7 +36,7 @@ set clock_balance_buffer  sg13g2_buf_4
 # MACRO TAPS
 set macro_clock_advance   0.50               ;# ns ahead of the mean register arrival, slow corner
 set macro_clock_buffer    sg13g2_buf_8
-set macro_tap_radius      700                ;# um from a macro clock buffer to its tap
+set macro_tap_radius      900                ;# um from a macro clock buffer to its tap
 
 # REPAIR AFTER THE TREE
 set hold_margin           0.05               ;# ns

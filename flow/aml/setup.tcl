@@ -84,3 +84,4 @@ set rcx_rules         $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set route_repair       1                    ;# repair on the global routes
 set route_setup_margin 0.05                 ;# ns
 set route_hold_margin  0.05                 ;# ns
+set route_repair_passes 2

@@ -171,64 +171,13 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 63 "[dict size $macro_pins] macros leave the tree"
 
-# REGION ROOTS
-# Each region but the largest hangs its registers and gates on a buffer of its own, at its sink
-# nearest the die's middle column, so the tree builder makes one subtree a region and joins them
-# where no macro is. The largest region stays on the clock port and sets the insertion delay.
-set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-set root_master [$db findMaster $clock_root_buffer]
-set tree_nets {}
-foreach clock [lmap object [all_clocks] {get_name $object}] {
-    set clock_net [[$block findBTerm $clock] getNet]
-    lappend tree_nets [$clock_net getName]
-    set groups {}
-    foreach iterm [input_loads $clock_net] {
-        dict lappend groups [iterm_region $iterm] $iterm
-    }
-    if {[dict size $groups] < 2} {
-        continue
-    }
-    set largest ""
-    dict for {region members} $groups {
-        if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} {
-            set largest $region
-        }
-    }
-    set index 0
-    dict for {region members} $groups {
-        if {$region eq $largest} {
-            utl::info FLW 68 "$clock region $region: [llength $members] sinks on the port"
-            continue
-        }
-        set nearest [lindex $members 0]
-        foreach iterm $members {
-            if {abs([lindex [$iterm getAvgXY] 1] - $die_middle) < abs([lindex [$nearest getAvgXY] 1] - $die_middle)} {
-                set nearest $iterm
-            }
-        }
-        set buffer [odb::dbInst_create $block $root_master "${clock}_region${index}_root"]
-        set region_net [odb::dbNet_create $block "${clock}_region$index"]
-        lappend tree_nets [$region_net getName]
-        lassign [$nearest getAvgXY] found x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $clock_net
-        [$buffer findITerm X] connect $region_net
-        foreach iterm $members {
-            $iterm disconnect
-            $iterm connect $region_net
-        }
-        utl::info FLW 68 "$clock region $region: [llength $members] sinks"
-        incr index
-    }
-}
-
-# GATED SUBTREES
-# The tree builder grows a binary H-tree under each clock gate, five levels for 64 registers, and pads
-# every other branch to match. Each gate gets a short tree of its own instead: a buffer beside the
-# gate, then a level of buffers for every eight groups, then a leaf buffer for every eight registers,
-# the groups cut by halving the sinks along their longer side. The tree builder is then given the
-# ungated nets only.
+# SUBTREES
+# The tree builder grows a binary H-tree below each net, about eight levels of large buffers for a
+# region of a thousand registers, and pads every other branch to its depth. Every clock region and every
+# clock gate gets a short tree of our own instead: leaves of at most eight registers within
+# subtree_leaf_span, then a level of branch buffers for every eight nodes, until eight or fewer remain.
+# The tree builder then joins only the region roots and the gates, so every register sits about the
+# same number of stages below the port.
 proc split_groups {points count} {
     if {$count <= 1} {
         return [list $points]
@@ -244,6 +193,32 @@ proc split_groups {points count} {
         [split_groups [lrange $sorted $cut end] [expr {$count - $left_count}]]]
 }
 
+# Groups of at most size points, halved again while wider than span (um, half perimeter). A cut falls
+# on a multiple of size, so that no group is left a few points short.
+proc compact_groups {points size span} {
+    if {![llength $points]} {
+        return {}
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [llength $points]
+    if {$count == 1 || ($count <= $size && ($width + $height) / double($::dbu) <= $span)} {
+        return [list $points]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set groups [expr {int(ceil($count / double($size)))}]
+    if {$groups > 2} {
+        set cut [expr {$size * int(round(($groups / 2) * $count / double($groups * $size)))}]
+    } else {
+        set cut [expr {$count / 2}]
+    }
+    set cut [expr {max(1, min($cut, $count - 1))}]
+    return [concat [compact_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+        [compact_groups [lrange $sorted $cut end] $size $span]]
+}
+
 proc centre_of {points} {
     set sx 0
     set sy 0
@@ -254,73 +229,144 @@ proc centre_of {points} {
     return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
 }
 
+# Each buffer is the smallest of subtree_buffers whose load limit covers its pins and its wire, the
+# wire taken as the larger of the group's half perimeter and 0.6 of its star length from the buffer.
+# Every stage then switches about the same slew, so stages of any size take about the same delay.
+set input_caps {}
+proc input_cap {iterm} {
+    set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $::input_caps $key]} {
+        dict set ::input_caps $key [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+    }
+    return [dict get $::input_caps $key]
+}
+
+proc buffer_for {x y points} {
+    set pins 0.0
+    set star 0.0
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lassign $point px py iterm
+        set pins [expr {$pins + [input_cap $iterm]}]
+        set star [expr {$star + abs($px - $x) + abs($py - $y)}]
+        lappend xs $px
+        lappend ys $py
+    }
+    set half_perimeter [expr {[tcl::mathfunc::max $x {*}$xs] - [tcl::mathfunc::min $x {*}$xs]
+        + [tcl::mathfunc::max $y {*}$ys] - [tcl::mathfunc::min $y {*}$ys]}]
+    set wire [expr {max($half_perimeter, 0.6 * $star) / $::dbu}]
+    set load [expr {$pins + $wire * $::clock_wire_cap}]
+    foreach {master limit} $::subtree_buffers {
+        if {$load <= $limit} {
+            break
+        }
+    }
+    return $master
+}
+
 set tree_index 0
-proc gate_tree_buffer {master x y input_net} {
-    set name "gatetree_$::tree_index"
-    incr ::tree_index
-    set buffer [odb::dbInst_create $::block $master $name]
+proc subtree_buffer {name x y points} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster [buffer_for $x $y $points]] $name]
     set net [odb::dbNet_create $::block "${name}_net"]
     $net setSigType CLOCK
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $input_net
     [$buffer findITerm X] connect $net
-    return $net
+    foreach point $points {
+        [lindex $point 2] connect $net
+    }
+    return $buffer
 }
 
-if {$clock_gate_trees} {
-    set leaf_master [$db findMaster $clock_sink_buffer]
-    set branch_master [$db findMaster $clock_tree_buffer]
-    set gated_nets {}
-    foreach gate [$block getInsts] {
-        if {[$gate getMaster] ne $gate_master} {
+# Points are {x y input-pin}. Returns the eight or fewer nodes left at the top.
+proc build_subtree {points} {
+    set span $::subtree_leaf_span
+    while {[llength $points] > $::clock_cluster_size} {
+        set nodes {}
+        foreach group [compact_groups $points $::clock_cluster_size $span] {
+            lassign [centre_of $group] cx cy
+            set buffer [subtree_buffer "subtree_$::tree_index" $cx $cy $group]
+            incr ::tree_index
+            lappend nodes [list [expr {int($cx)}] [expr {int($cy)}] [$buffer findITerm A]]
+        }
+        set points $nodes
+        set span Inf
+    }
+    return $points
+}
+
+proc sink_points {net} {
+    set points {}
+    foreach iterm [input_loads $net] {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+        $iterm disconnect
+    }
+    return $points
+}
+
+# GATE SUBTREES
+# The gate's own drive is the smallest, so a buffer beside it drives the subtree
+set gate_subtrees 0
+foreach gate [$block getInsts] {
+    if {[$gate getMaster] ne $gate_master} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set points [sink_points $gated_net]
+    if {![llength $points]} {
+        continue
+    }
+    set start $tree_index
+    lassign [$gate getLocation] gx gy
+    set top [build_subtree $points]
+    set root [subtree_buffer "subtree_$tree_index" $gx $gy $top]
+    incr tree_index
+    [$root findITerm A] connect $gated_net
+    utl::info FLW 72 "[$gate getName]: [llength $points] sinks, [expr {$tree_index - $start}] buffers"
+    incr gate_subtrees
+}
+
+# REGION SUBTREES
+# Each region hangs its registers on a root buffer at its sink nearest the die's middle column, the
+# side from which the tree builder reaches it between the macros. The gates stay on the port net.
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set tree_nets {}
+foreach clock [lmap object [all_clocks] {get_name $object}] {
+    set clock_net [[$block findBTerm $clock] getNet]
+    lappend tree_nets [$clock_net getName]
+    set groups {}
+    foreach iterm [input_loads $clock_net] {
+        if {[[$iterm getInst] getMaster] eq $gate_master} {
             continue
         }
-        set gated_net [[$gate findITerm GCLK] getNet]
-        set sinks [input_loads $gated_net]
-        if {![llength $sinks]} {
-            continue
+        dict lappend groups [iterm_region $iterm] $iterm
+    }
+    set index 0
+    dict for {region members} $groups {
+        set nearest [lindex $members 0]
+        foreach iterm $members {
+            if {abs([lindex [$iterm getAvgXY] 1] - $die_middle) < abs([lindex [$nearest getAvgXY] 1] - $die_middle)} {
+                set nearest $iterm
+            }
         }
-        # Points carry their sink so that a group keeps its members through the sorting
-        set points [lmap iterm $sinks {concat [lrange [$iterm getAvgXY] 1 2] [list $iterm]}]
-        foreach iterm $sinks {
+        lassign [$nearest getAvgXY] found x y
+        set points {}
+        foreach iterm $members {
+            lassign [$iterm getAvgXY] found px py
+            lappend points [list $px $py $iterm]
             $iterm disconnect
         }
-        lassign [$gate getLocation] gx gy
-        set root_net [gate_tree_buffer $branch_master $gx $gy $gated_net]
-        set leaf_count [expr {int(ceil([llength $points] / double($clock_cluster_size)))}]
-        if {$leaf_count == 1} {
-            foreach point $points {
-                [lindex $point 2] connect $root_net
-            }
-            lappend gated_nets [$gated_net getName]
-            continue
-        }
-        set leaves {}
-        foreach group [split_groups $points $leaf_count] {
-            lassign [centre_of $group] cx cy
-            lappend leaves [list $cx $cy $group]
-        }
-        set branch_count [expr {int(ceil([llength $leaves] / double($clock_cluster_size)))}]
-        foreach branch [split_groups $leaves $branch_count] {
-            if {$branch_count > 1} {
-                lassign [centre_of $branch] bx by
-                set branch_net [gate_tree_buffer $branch_master $bx $by $root_net]
-            } else {
-                set branch_net $root_net
-            }
-            foreach leaf $branch {
-                lassign $leaf cx cy group
-                set leaf_net [gate_tree_buffer $leaf_master $cx $cy $branch_net]
-                foreach point $group {
-                    [lindex $point 2] connect $leaf_net
-                }
-            }
-        }
-        lappend gated_nets [$gated_net getName]
+        set start $tree_index
+        set top [build_subtree $points]
+        set root [subtree_buffer "${clock}_region${index}_root" $x $y $top]
+        [$root findITerm A] connect $clock_net
+        utl::info FLW 68 "$clock region $region: [llength $members] sinks, [expr {$tree_index - $start + 1}] buffers"
+        incr index
     }
-    utl::info FLW 72 "$tree_index buffers in the subtrees of [llength $gated_nets] clock gates"
 }
+utl::info FLW 73 "$tree_index subtree buffers under $gate_subtrees clock gates and the regions"
 
 global_connect
 estimate_parasitics -placement
@@ -334,7 +380,7 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $clock_cluste
     -macro_clustering_size [lindex $clock_gate_clusters 0] -macro_clustering_max_diameter [lindex $clock_gate_clusters 1] \
     -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
     -sink_clustering_buffer $clock_sink_buffer -repair_clock_nets -apply_ndr none {*}$clock_tree_options \
-    {*}[expr {$clock_gate_trees ? [list -clk_nets $tree_nets] : {}}]
+    -clk_nets $tree_nets
 report_cts -out_file $build/reports/cts_tree.txt
 set ::clock_tree_built 1
 read_flow_sdc

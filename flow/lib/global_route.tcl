@@ -32,6 +32,22 @@ if {$route_repair} {
     repair_timing -hold -hold_margin $route_hold_margin -verbose
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/global_route_repair_congestion.rpt
+
+    # The buffers of that repair drive new nets, first routed here, and some of them also go around an
+    # SRAM (r37: a buf_1 fanout buffer with 1,328 um of wire for 311 um of span, 1.91 ns of slew), so
+    # design repair runs again on their routes.
+    for {set pass 0} {$pass < $route_repair_passes} {incr pass} {
+        estimate_parasitics -global_routing
+        set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        utl::info FLW 81 "design repair pass $pass on the global routes: $violations slew and load violations"
+        if {!$violations} {
+            break
+        }
+        global_route -start_incremental
+        repair_design
+        detailed_placement
+        global_route -end_incremental
+    }
 }
 
 # CHECKS
