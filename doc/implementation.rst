@@ -261,34 +261,61 @@ whose clock pin ``pclk`` reaches. A flop behind a clock gate belongs to the
 gate's clock, and no chain ends on a synchronizer's first stage. In run
 ``r11`` the ``clk`` chains hold 749 or 750 flops and the ``pclk`` chain 89.
 
-The clock stage (``flow/lib/cts.tcl``) builds one tree per clock from the
-north gap with clusters of at most 8 sinks, because the kit's fanout limit of
-8 binds the tree too. No vertical routing layer crosses an SRAM, so a branch
-that joins registers above and below a bank is routed around it. The sinks
-of each clock, and of each clock gate with more than 100 registers, are
-therefore grouped by the macros right above and below them. Each group gets
-a subtree of its own, from a root buffer on the side that faces the middle
-of the die, and a large gate is split into copies by location within its
-group. The gate of the edge-fit solver stays whole (``clock_gate_whole``),
-because its registers pass 5.4 ns paths among themselves and its five
-copies put up to 0.6 ns of skew under them in ``r29``. The SRAM clock pins leave the tree while it is built and then hang on
-a buffer of their own, fed from the tree net whose arrival puts the pin
-about 0.5 ns ahead of the mean register arrival, by a route that passes no
-macro.
+The clock stage (``flow/lib/cts.tcl``) builds the tree of each clock in two
+parts. Below the region roots and the clock gates, the flow builds every
+subtree itself. Above them, the tree builder makes only the trunk from the
+clock port in the north gap, with ``buf_16`` cells and clusters of at most 8
+sinks, because the kit's fanout limit of 8 binds the tree too.
 
-Each clock gate gets a short subtree of its own before the tree builder
-runs: a buffer beside the gate, a level of branch buffers where it has more
-than 8 leaves, and a leaf buffer for every 8 registers. The registers are
-grouped by halving them along the longer side of their spread. The tree
-builder then builds only the ungated nets, with the gates as sinks. Its own
-subtrees under the gates were binary H-trees, five levels for 64
-registers, and it padded every other branch to match them, which put the
-latest register at 3.233 ns in ``r16``. In the bands between the SRAMs its
-branch buffers often land across a macro, so every tree buffer that lies
-more than 20 um from the centre of its loads is moved there when that centre
-is clear of the macros. The SDC is read again with the tree built, so the
-port budgets count from the new mean arrival, and setup and hold are
-repaired with the slow and fast corners loaded, hold with a 50 ps margin.
+No vertical routing layer crosses an SRAM, so a branch that joins registers
+above and below a bank is routed around it. The registers of each clock
+that no gate drives are therefore grouped by the macros right above and
+below them, and each group (a region) hangs on a root buffer placed at its
+register nearest the die's middle column, the side from which the trunk
+reaches it. Each clock gate with more than 100 registers is split into
+copies by location within its groups, and every gate and copy gets a buffer
+beside it that drives its subtree, because the gate cell's own drive is the
+smallest. The gate of the edge-fit solver stays whole
+(``clock_gate_whole``), because its registers pass 5.4 ns paths among
+themselves and its five copies put up to 0.6 ns of skew under them in
+``r29``.
+
+A subtree is built from the bottom. Its registers are cut into leaves of at
+most 8, by halving along the longer side of their spread, and a leaf wider
+than 160 um (half perimeter) is halved again. Each leaf gets a buffer at its
+centre. The leaf buffers are then grouped by 8 in the same way, each group
+under a branch buffer, until 8 or fewer remain for the root. Every buffer is
+the smallest of ``buf_4``, ``buf_8`` and ``buf_16`` whose load limit (45 fF,
+90 fF, none) covers its input pins and its wire, the wire taken at
+0.145 fF/um over the larger of the group's half perimeter and 0.6 of its
+star length from the buffer. The limits put the output slew of every stage
+near 0.07 ns at the typical corner, so stages of any size take about the
+same delay, and most leaves are ``buf_4`` cells, which take half the
+internal energy of a ``buf_8`` at every edge. A subtree of 64 registers has
+two levels below its root, and the solver's 382 registers have three.
+
+The tree builder's own subtrees were binary H-trees, about eight levels of
+16x buffers below a region of a thousand registers, and it padded every
+other branch to their depth. In ``r37`` that tree held 490 ``buf_16`` and
+965 ``buf_8`` cells, which took 16.7 of the block's 40.7 mW, and its
+registers arrived between 1.666 and 2.661 ns at the slow corner. The trunk
+now has about 100 sinks, and every register lies three to five stages
+below the port.
+
+In the bands between the SRAMs the trunk's branch buffers often land across
+a macro, so every trunk buffer that lies more than 20 um from the centre of
+its loads is moved there when that centre is clear of the macros. A
+padding buffer of the tree builder is taken out where its registers would
+still arrive no earlier than the earliest register does. A balance step
+then gives the highest subtree whose registers all arrive more than 0.45 ns
+before the latest register (``clock_balance_window``) a ``buf_4`` at its
+top, again each round, and never delays a register past the latest one. The
+SRAM clock pins leave the tree while it is built and then hang on a buffer
+of their own, fed from the tree net within 900 um whose arrival puts the pin
+about 0.5 ns ahead of the mean register arrival, by a route that passes no
+macro. The SDC is read again with the tree built, so the port budgets count
+from the new mean arrival, and setup and hold are repaired with the slow and
+fast corners loaded, hold with a 50 ps margin.
 
 Setup repair can string fanout-1 ``rebuffer`` cells in series on a path that
 it is not working on: after the tree in the rebuild of release 1.0
@@ -300,17 +327,16 @@ without buffering. Removing whole chains instead, in ``r29``, left a
 ``nand2_2`` driving 48 loads at 0.95 ns of slew.
 
 In ``r19`` the routed wires, extracted and read with the slow corner's
-capacitance scale, put the ``clk`` registers between 1.315 and 2.372 ns
-(mean 1.996 ns) and the ``pclk`` registers between 0.834 and 0.861 ns. The
-gated and the ungated registers had nearly the same mean (1.99 and 1.93 ns
-with sign-off's Liberty), and the spread lay within both groups, from the
-padding trim and the region subtrees. A balance step at the end of the tree
-stage (``clock_balance_window`` in ``flow/aml/clock.tcl``) gives the highest
-subtree whose registers all arrive more than the window before the latest
-register a buffer at its top. With a window of 0.4 ns in ``r20`` it narrowed
-the spread to 0.76 ns but put the insertion delay at 3.092 ns, over the
-3.0 ns limit, and took 868 hold buffers, so the window is 0 and the step
-does nothing (``runs/r20_closure.rst``).
+capacitance scale, put the ``clk`` registers between 1.315 and 2.372 ns, and
+the spread lay within both the gated and the ungated registers, from the
+padding trim and the region subtrees. With a balance window of 0.4 ns on
+that tree, ``r20`` narrowed the spread to 0.76 ns but put the insertion delay
+at 3.092 ns, over the 3.0 ns limit, because the early subtrees were padded
+up to a late tree. With the subtrees above, the latest register comes
+earlier instead. After the tree on ``r37``'s placement, the ``clk``
+registers arrived between 2.437 and 2.880 ns at the slow corner on the
+placement estimate, which reads about 0.15 ns later than the extracted
+wires did in ``r37``, and the ``pclk`` registers between 0.662 and 0.711 ns.
 
 The receiver and the sink are balanced to the mean arrival, so the ECO
 works on the port registers of every data port (``port_clock_skip`` lists
