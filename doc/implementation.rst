@@ -270,9 +270,10 @@ sinks, because the kit's fanout limit of 8 binds the tree too.
 No vertical routing layer crosses an SRAM, so a branch that joins registers
 above and below a bank is routed around it. The registers of each clock
 that no gate drives are therefore grouped by the macros right above and
-below them, and each group (a region) hangs on a root buffer placed at its
-register nearest the die's middle column, the side from which the trunk
-reaches it. Each clock gate with more than 100 registers is split into
+below them (registers with no macro above or below, as in the north gap,
+form groups of their own), and each group (a region) hangs on a root buffer
+placed at its register nearest the die's middle column, the side from which
+the trunk reaches it. Each clock gate with more than 100 registers is split into
 copies by location within its groups, and every gate and copy gets a buffer
 beside it that drives its subtree, because the gate cell's own drive is the
 smallest. The gate of the edge-fit solver stays whole
@@ -286,11 +287,13 @@ than 160 um (half perimeter) is halved again. Each leaf gets a buffer at its
 centre. The leaf buffers are then grouped by 8 in the same way, each group
 under a branch buffer, until 8 or fewer remain for the root. Every buffer is
 the smallest of ``buf_4``, ``buf_8`` and ``buf_16`` whose load limit (45 fF,
-90 fF, none) covers its input pins and its wire, the wire taken at
-0.145 fF/um over the larger of the group's half perimeter and 0.6 of its
-star length from the buffer. The limits put the output slew of every stage
-near 0.07 ns at the typical corner, so stages of any size take about the
-same delay, and most leaves are ``buf_4`` cells, which take half the
+90 fF, none) covers its input pins and its wire. The wire is taken at the
+platform's clock wire capacitance of 0.145 fF/um over the larger of the
+group's half perimeter and 0.6 of its star length from the buffer, the
+share of a star that a Steiner route of eight pins about its centre
+usually keeps. The kit's Liberty gives both ``buf_4`` at 45 fF and
+``buf_8`` at 90 fF an output slew of about 0.06 ns at the typical corner,
+so stages of any size take about the same delay, and most leaves are ``buf_4`` cells, which take half the
 internal energy of a ``buf_8`` at every edge. A subtree of 64 registers has
 two levels below its root, and the solver's 382 registers have three.
 
@@ -299,8 +302,10 @@ The tree builder's own subtrees were binary H-trees, about eight levels of
 other branch to their depth. In ``r37`` that tree held 490 ``buf_16`` and
 965 ``buf_8`` cells, which took 16.7 of the block's 40.7 mW, and its
 registers arrived between 1.666 and 2.661 ns at the slow corner. The trunk
-now has about 100 sinks, and every register lies three to five stages
-below the port.
+now has about 100 sinks. It is still the tree builder's H-tree, with a
+buffer every 300 um, so the subtree roots sit about eight buffers below the
+port and take about two thirds of the insertion delay. A register then lies
+one to four buffers below its root, plus the gate where there is one.
 
 In the bands between the SRAMs the trunk's branch buffers often land across
 a macro, so every trunk buffer that lies more than 20 um from the centre of
@@ -317,13 +322,15 @@ macro. The SDC is read again with the tree built, so the port budgets count
 from the new mean arrival, and setup and hold are repaired with the slow and
 fast corners loaded, hold with a 50 ps margin.
 
-Setup repair can string fanout-1 ``rebuffer`` cells in series on a path that
+Setup repair can string fanout-1 ``rebuffer`` cells (the name that setup
+repair gives its buffers) in series on a path that
 it is not working on: after the tree in the rebuild of release 1.0
 (``r27``), 35 ``sg13g2_buf_1`` within a few microns added 3.3 ns to a path
 into the edge-fit accumulator. After every setup repair, each such cell that
 drives only the next cell of a chain from within 10 um is removed, the last
 one staying since it drives the real loads, and setup is repaired again
-without buffering. Removing whole chains instead, in ``r29``, left a
+without buffering. Clock tree, balance and hold buffers have names of their
+own and are never taken. Removing whole chains instead, in ``r29``, left a
 ``nand2_2`` driving 48 loads at 0.95 ns of slew.
 
 In ``r19`` the routed wires, extracted and read with the slow corner's
