@@ -27,7 +27,7 @@ set clock_gate_cell       sg13g2_slgcp_1
 
 # BALANCE
 # With the subtrees of clock.tcl's sizes the latest register is the edge-fit solver's, 2.88 ns at the slow
-# corner after the tree (placement wires), and 22 balance buffers put every other register within 0.45 ns
+# corner after the tree (placement wires), and 23 balance buffers put every other register within 0.45 ns
 set clock_balance_window  0.45               ;# ns below the latest register arrival, 0 leaves the tree as built
 set clock_balance_step    0.12               ;# ns, about one balance buffer at the slow corner
 set clock_balance_rounds  8
