@@ -1,7 +1,9 @@
 source flow/lib/common.tcl
 source flow/$::env(BLOCK)/eco.tcl
 source flow/lib/corners.tcl
-read_db $build/5_route.odb
+# A session started for the passes alone reads the database that the rounds kept
+set kept_database [expr {[info exists ::env(ECO_KEPT)] ? $::env(ECO_KEPT) : ""}]
+read_db [expr {$kept_database eq "" ? "$build/5_route.odb" : $kept_database}]
 set ::clock_tree_built 1
 read_flow_sdc
 hold_test_mode
@@ -250,7 +252,7 @@ proc gate_registers {gate} {
 # from its driver with six 16x buffers on it, and their clock slew at the typical corner was 274 ps
 # (limit 150). A net takes a register only if its driver lies within port_gate_radius of it and no pin on
 # it has more than port_clock_max_slew at the slow corner.
-proc net_fits_register {net iterm} {
+proc register_net_misfit {net iterm} {
     set driver ""
     set worst 0.0
     foreach candidate [$net getITerms] {
@@ -259,17 +261,72 @@ proc net_fits_register {net iterm} {
         } else {
             set pin [get_pins -quiet "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]"]
             if {![llength $pin]} {
-                return 0
+                return "[$net getName] has a pin the timer does not see"
             }
             set worst [expr {max($worst, [get_property $pin slew_max])}]
         }
     }
-    if {$driver eq "" || $worst > $::port_clock_max_slew} {
-        return 0
+    if {$driver eq ""} {
+        return "[$net getName] has no driver"
+    }
+    if {$worst > $::port_clock_max_slew} {
+        return [format "%s has %.3f ns of slew" [$net getName] $worst]
     }
     lassign [$driver getLocation] x1 y1
     lassign [[$iterm getInst] getLocation] x2 y2
-    return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron]) <= $::port_gate_radius}]
+    set distance [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$distance > $::port_gate_radius} {
+        return [format "the driver of %s is %.0f um away" [$net getName] $distance]
+    }
+    return ""
+}
+
+# The best net up to three buffers above the register, and why each net passed over did not fit
+proc subtree_net {iterm lateness mean} {
+    set best ""
+    set best_error $lateness
+    set reasons {}
+    set net [$iterm getNet]
+    for {set hops 0} {$hops < 3} {incr hops} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            lappend reasons "[$net getName] is not driven by a tree buffer"
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        set above ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set above [[$candidate getInst] getMaster]
+            }
+        }
+        if {$above eq "" || ![string match sg13g2_buf_* [$above getName]]} {
+            lappend reasons "[$net getName] is not driven by a tree buffer"
+            break
+        }
+        set arrival [get_property [sta_pin $driver A] arrival_max_rise]
+        set error [expr {abs($arrival + 0.05 - $mean)}]
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$loads >= $::port_gate_fanout} {
+            lappend reasons "[$net getName] has $loads loads"
+        } elseif {$error >= $best_error} {
+            lappend reasons [format "%s would leave it %.3f ns from the mean" [$net getName] $error]
+        } else {
+            set misfit [register_net_misfit $net $iterm]
+            if {$misfit eq ""} {
+                set best $net
+                set best_error $error
+            } else {
+                lappend reasons $misfit
+            }
+        }
+    }
+    return [list $best $reasons]
 }
 
 proc raise_late_registers {late moved_gates} {
@@ -282,37 +339,7 @@ proc raise_late_registers {late moved_gates} {
         if {$gate ne "" && [$gate getName] in $moved_gates} {
             continue
         }
-        set best ""
-        set best_error $lateness
-        set net [$iterm getNet]
-        for {set hops 0} {$hops < 3} {incr hops} {
-            set driver ""
-            foreach candidate [$net getITerms] {
-                if {[$candidate isOutputSignal]} {
-                    set driver [$candidate getInst]
-                }
-            }
-            if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-                break
-            }
-            set net [[$driver findITerm A] getNet]
-            set above ""
-            foreach candidate [$net getITerms] {
-                if {[$candidate isOutputSignal]} {
-                    set above [[$candidate getInst] getMaster]
-                }
-            }
-            if {$above eq "" || ![string match sg13g2_buf_* [$above getName]]} {
-                break
-            }
-            set arrival [get_property [sta_pin $driver A] arrival_max_rise]
-            set error [expr {abs($arrival + 0.05 - $mean)}]
-            if {[llength [$net getITerms]] - 1 < $::port_gate_fanout && $error < $best_error
-                && [net_fits_register $net $iterm]} {
-                set best $net
-                set best_error $error
-            }
-        }
+        set best [lindex [subtree_net $iterm $lateness $mean] 0]
         if {$best eq ""} {
             utl::warn FLW 88 [format "no net up the subtree of %s, %.3f ns late" $name $lateness]
             continue
@@ -329,11 +356,9 @@ proc raise_late_registers {late moved_gates} {
 # Each late gate takes the ungated tree net, within port_gate_radius and with a free load, whose
 # arrival moves the mean of its port registers closest to the mean of all registers. The wire to the
 # net is counted at 0.2 ns a millimetre.
-proc retap_late_gates {late} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
+proc gate_taps {} {
     set taps {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {![string match clkbuf* [$inst getName]]} {
             continue
         }
@@ -343,38 +368,58 @@ proc retap_late_gates {late} {
         }
         lappend taps [list $inst $net [get_property [sta_pin $inst X] arrival_max_rise]]
     }
+    return $taps
+}
+
+proc earlier_tap {gate shift taps} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set clock_pin [$gate findITerm CLK]
+    set target [expr {[get_property [sta_pin $gate CLK] arrival_max_rise] - $shift}]
+    lassign [$gate getLocation] gx gy
+    set best ""
+    set best_error Inf
+    foreach tap $taps {
+        lassign $tap inst net arrival
+        if {$net eq [$clock_pin getNet]} {
+            continue
+        }
+        lassign [$inst getLocation] tx ty
+        set length [expr {(abs($tx - $gx) + abs($ty - $gy)) / double($dbu)}]
+        if {$length > $::port_gate_radius} {
+            continue
+        }
+        set error [expr {abs($arrival + 0.0002 * $length - $target)}]
+        if {$error < $best_error} {
+            set best $tap
+            set best_error $error
+        }
+    }
+    if {$best_error >= $shift} {
+        return ""
+    }
+    return $best
+}
+
+proc mean_lateness {latenesses} {
+    return [expr {[tcl::mathop::+ {*}$latenesses] / [llength $latenesses]}]
+}
+
+proc retap_late_gates {late} {
+    set block [ord::get_db_block]
+    set taps [gate_taps]
     set moved 0
     dict for {gate_name latenesses} $late {
         set gate [$block findInst $gate_name]
-        set shift [expr {[tcl::mathop::+ {*}$latenesses] / [llength $latenesses]}]
-        set clock_pin [$gate findITerm CLK]
-        set now [get_property [sta_pin $gate CLK] arrival_max_rise]
-        set target [expr {$now - $shift}]
-        lassign [$gate getLocation] gx gy
-        set best ""
-        set best_error Inf
-        foreach tap $taps {
-            lassign $tap inst net arrival
-            if {$net eq [$clock_pin getNet]} {
-                continue
-            }
-            lassign [$inst getLocation] tx ty
-            set length [expr {(abs($tx - $gx) + abs($ty - $gy)) / double($dbu)}]
-            if {$length > $::port_gate_radius} {
-                continue
-            }
-            set error [expr {abs($arrival + 0.0002 * $length - $target)}]
-            if {$error < $best_error} {
-                set best $tap
-                set best_error $error
-            }
-        }
-        if {$best eq "" || $best_error >= $shift} {
+        set shift [mean_lateness $latenesses]
+        set tap [earlier_tap $gate $shift $taps]
+        if {$tap eq ""} {
             utl::warn FLW 86 [format "no earlier tree net within %.0f um for %s, %.3f ns late" \
                 $::port_gate_radius $gate_name $shift]
             continue
         }
-        lassign $best inst net arrival
+        lassign $tap inst net arrival
+        set clock_pin [$gate findITerm CLK]
+        set now [get_property [sta_pin $gate CLK] arrival_max_rise]
         $clock_pin disconnect
         $clock_pin connect $net
         utl::info FLW 87 [format "%s (port registers %.3f ns late) moved to %s at %.3f ns, from %.3f ns" \
@@ -382,6 +427,49 @@ proc retap_late_gates {late} {
         incr moved
     }
     return $moved
+}
+
+# Late port registers that neither their gate's move nor a net up their own subtree can take. A round
+# cannot help them, so they are reported and count as no port work.
+proc unfit_late_registers {late gates} {
+    lassign [spread [lindex [register_clock_arrivals clk] 0]] low mean high
+    set taps [gate_taps]
+    set unfit {}
+    dict for {name entry} $late {
+        lassign $entry pin lateness
+        set iterm [sta::sta_to_db_pin $pin]
+        set gate [clock_gate_of $iterm]
+        if {$gate ne "" && [dict exists $gates [$gate getName]]} {
+            if {[earlier_tap $gate [mean_lateness [dict get $gates [$gate getName]]] $taps] eq ""} {
+                dict set unfit $name [list $pin $lateness [format "its gate %s has no earlier tree net within %.0f um" \
+                    [$gate getName] $::port_gate_radius]]
+            }
+            continue
+        }
+        lassign [subtree_net $iterm $lateness $mean] best reasons
+        if {$best eq ""} {
+            dict set unfit $name [list $pin $lateness [join $reasons ", "]]
+        }
+    }
+    return $unfit
+}
+
+proc report_unfit_registers {unfit} {
+    global build
+    lassign [spread [lindex [register_clock_arrivals clk] 0]] low mean high
+    set file [open $build/reports/eco_port_registers.txt w]
+    puts $file [format "Late clk port registers that no net fits, slow corner (mean arrival %.3f ns, late beyond %.3f ns)" \
+        $mean $::port_clock_advance]
+    puts $file [format "%-36s %10s %8s  %s" "register clock pin" "arrival ns" "late ns" "why no net fits"]
+    dict for {name entry} $unfit {
+        lassign $entry pin lateness reason
+        set arrival [get_property $pin arrival_max_rise]
+        puts $file [format "%-36s %10.3f %8.3f  %s" $name $arrival $lateness $reason]
+        utl::warn FLW 148 [format "port register %s arrives at %.3f ns, %.3f ns after the mean, and no net fits it: %s" \
+            $name $arrival $lateness $reason]
+    }
+    close $file
+    utl::info FLW 149 "[dict size $unfit] late port registers that no net fits, listed in $build/reports/eco_port_registers.txt"
 }
 
 # The arrivals are read again after each buffer, with the new net's pins as its only load
@@ -422,6 +510,20 @@ proc better {first second} {
         return [expr {$timing_first > $timing_second}]
     }
     return [expr {$electrical_first > $electrical_second}]
+}
+
+# The checks a round answers for. Where hold fails and setup is met the round repairs hold alone, and
+# its hold buffers may spend setup slack. Otherwise it answers for setup, and for hold as well where
+# hold fails. A round that leaves any of them worse is never kept, and no round follows it.
+proc round_aims {setup hold} {
+    set aims {}
+    if {$setup < 0 || $hold >= 0} {
+        lappend aims setup
+    }
+    if {$hold < 0} {
+        lappend aims hold
+    }
+    return $aims
 }
 
 # A net is routed again where one of its cells was added, moved or resized, or where its pins
@@ -472,92 +574,131 @@ proc reroute_changes {before before_pins label} {
     }
 }
 
+# ROUNDS
 read_routed_parasitics
 lassign [worst_slacks] setup hold
 set electrical [electrical_violations]
-utl::info FLW 80 [format "routed: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew or load violations" \
-    $setup $hold $electrical]
-set early_ports [early_port_registers]
-set late_ports [late_port_registers]
-set late_gates [late_port_gates $late_ports]
-set best_round 0
-set best_score [round_score $setup $hold $electrical]
-if {[dict size $early_ports] || [dict size $late_ports]} {
-    # The routed database lacks the port clock buffers, so it cannot be the result
-    set best_score {-Inf 0}
-}
 set rounds 0
-while {$rounds < $eco_rounds && ($setup < 0 || $hold < 0 || $electrical > 0
-    || ($rounds == 0 && ([dict size $early_ports] || [dict size $late_ports])))} {
-    incr rounds
-    set before [cell_states]
-    set before_pins [net_pins]
-    remove_fillers
-    global_route -start_incremental
-    if {$rounds == 1 && [dict size $early_ports]} {
-        buffer_port_clocks $early_ports
+set best_round 0
+if {$kept_database ne ""} {
+    utl::info FLW 80 [format "kept database %s: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew or load violations" \
+        [file tail $kept_database] $setup $hold $electrical]
+} else {
+    utl::info FLW 80 [format "routed: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew or load violations" \
+        $setup $hold $electrical]
+    set early_ports [early_port_registers]
+    set late_ports [late_port_registers]
+    set late_gates [late_port_gates $late_ports]
+    set unfit_ports [unfit_late_registers $late_ports $late_gates]
+    report_unfit_registers $unfit_ports
+    set port_work [expr {[dict size $early_ports] || [dict size $late_ports] > [dict size $unfit_ports]}]
+    set best_score [round_score $setup $hold $electrical]
+    if {$port_work} {
+        # Without the port clock work the routed database is kept only in place of a worse round
+        set best_score {-Inf 0}
     }
-    if {$rounds == 1 && [dict size $late_ports]} {
-        retap_late_gates $late_gates
-        raise_late_registers $late_ports [dict keys $late_gates]
+    while {$rounds < $eco_rounds && ($setup < 0 || $hold < 0 || $electrical > 0 || ($rounds == 0 && $port_work))} {
+        incr rounds
+        set aims [round_aims $setup $hold]
+        set start_slacks [dict create setup $setup hold $hold]
+        set before [cell_states]
+        set before_pins [net_pins]
+        remove_fillers
+        global_route -start_incremental
+        if {$rounds == 1 && [dict size $early_ports]} {
+            buffer_port_clocks $early_ports
+        }
+        if {$rounds == 1 && [dict size $late_ports]} {
+            retap_late_gates $late_gates
+            raise_late_registers $late_ports [dict keys $late_gates]
+        }
+        buffer_macro_pins [macro_pins_over $macro_pin_margin]
+        repair_design
+        repair_timing -setup -setup_margin $setup_margin -verbose
+        if {[remove_buffer_chains "ECO round $rounds"]} {
+            repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
+        }
+        repair_timing -hold -hold_margin $eco_hold_margin -verbose
+        detailed_placement
+        reroute_changes $before $before_pins "ECO round $rounds"
+        read_routed_parasitics
+        lassign [worst_slacks] setup hold
+        set electrical [electrical_violations]
+        utl::info FLW 80 [format "after ECO round %d: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew or load violations" \
+            $rounds $setup $hold $electrical]
+        set worse {}
+        foreach aim $aims {
+            set end_slack [expr {$aim eq "setup" ? $setup : $hold}]
+            if {$end_slack < [dict get $start_slacks $aim] - 1e-4} {
+                lappend worse [format "%s from %.3f to %.3f ns" $aim [dict get $start_slacks $aim] $end_slack]
+            }
+        }
+        if {[llength $worse]} {
+            utl::warn FLW 150 "ECO round $rounds made the worst slack it repairs worse ([join $worse {, }]), so it is dropped"
+            break
+        }
+        set score [round_score $setup $hold $electrical]
+        if {[better $score $best_score]} {
+            set best_round $rounds
+            set best_score $score
+        }
+        if {$rounds < $eco_rounds} {
+            write_db $build/5_2_eco_round$rounds.odb
+        }
     }
-    buffer_macro_pins [macro_pins_over $macro_pin_margin]
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin -verbose
-    if {[remove_buffer_chains "ECO round $rounds"]} {
-        repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
+    if {!$rounds} {
+        utl::info FLW 82 "no timing ECO needed"
     }
-    repair_timing -hold -hold_margin $eco_hold_margin -verbose
-    detailed_placement
-    reroute_changes $before $before_pins "ECO round $rounds"
-    read_routed_parasitics
-    lassign [worst_slacks] setup hold
-    set electrical [electrical_violations]
-    utl::info FLW 80 [format "after ECO round %d: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew or load violations" \
-        $rounds $setup $hold $electrical]
-    set score [round_score $setup $hold $electrical]
-    if {[better $score $best_score]} {
-        set best_round $rounds
-        set best_score $score
+    if {$best_round == 0 && $rounds && $port_work} {
+        set early_names [lmap pin [concat {*}[dict values $early_ports]] {get_full_name $pin}]
+        set late_names [lmap name [dict keys $late_ports] {expr {[dict exists $unfit_ports $name] ? [continue] : $name}}]
+        utl::warn FLW 151 "the routed database is kept without its port register clock work\
+            (early: [join $early_names { }], late: [join $late_names { }])"
     }
-    if {$rounds < $eco_rounds} {
-        write_db $build/5_2_eco_round$rounds.odb
+
+    # The session holds the last round's database. Any other that is kept is read in a session of
+    # its own for the passes below, since a session cannot read a second database.
+    if {$best_round != $rounds} {
+        if {$best_round} {
+            utl::info FLW 84 "the database of round $best_round is kept, and the passes run on it in a session of their own"
+            set kept $build/5_2_eco_round$best_round.odb
+        } else {
+            utl::info FLW 84 "the routed database is kept, and the passes run on it in a session of their own"
+            set kept $build/5_route.odb
+        }
+        flush stdout
+        set ::env(ECO_KEPT) $kept
+        exec openroad -exit -no_init -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+        exit
     }
-}
-if {!$rounds} {
-    utl::info FLW 82 "no timing ECO needed"
 }
 
 # MACRO PIN PASS
 # A round's routing can lengthen a macro pin's net that the round did not touch: in r23 the wire of
 # u_template.u_tpl_sram.u_macro/A_DIN[42] grew from 0.06 to 0.13 pF and its slew from 0.371 to
 # 0.596 ns at the slow corner (limit 0.5952), with no buffer, since it had been under the round's
-# margin. Every macro pin over macro_pin_final_margin of its limits after the last round gets a
+# margin. Every macro pin over macro_pin_final_margin of its limits in the kept database gets a
 # buffer, and only the nets that this changes are routed again.
-if {$rounds && $best_round == $rounds} {
-    set pins [macro_pins_over $macro_pin_final_margin]
-    if {[dict size $pins]} {
-        set before [cell_states]
-        set before_pins [net_pins]
-        remove_fillers
-        global_route -start_incremental
-        buffer_macro_pins $pins
-        detailed_placement
-        reroute_changes $before $before_pins "macro pin pass"
-        read_routed_parasitics
-        lassign [worst_slacks] setup hold
-        set electrical [electrical_violations]
-        utl::info FLW 80 [format "after the macro pin pass: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew or load violations" \
-            $setup $hold $electrical]
-        set left [macro_pins_over $macro_pin_final_margin]
-        if {[dict size $left]} {
-            utl::warn FLW 93 "[dict size $left] macro pins still over $macro_pin_final_margin of their limits: [dict keys $left]"
-        }
-    } else {
-        utl::info FLW 94 "no macro pin over $macro_pin_final_margin of its limits after the last round"
+set pins [macro_pins_over $macro_pin_final_margin]
+if {[dict size $pins]} {
+    set before [cell_states]
+    set before_pins [net_pins]
+    remove_fillers
+    global_route -start_incremental
+    buffer_macro_pins $pins
+    detailed_placement
+    reroute_changes $before $before_pins "macro pin pass"
+    read_routed_parasitics
+    lassign [worst_slacks] setup hold
+    set electrical [electrical_violations]
+    utl::info FLW 80 [format "after the macro pin pass: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew or load violations" \
+        $setup $hold $electrical]
+    set left [macro_pins_over $macro_pin_final_margin]
+    if {[dict size $left]} {
+        utl::warn FLW 93 "[dict size $left] macro pins still over $macro_pin_final_margin of their limits: [dict keys $left]"
     }
-} elseif {$rounds} {
-    utl::warn FLW 95 "the macro pin pass is left out, since round $best_round and not the last one is kept"
+} else {
+    utl::info FLW 94 "no macro pin over $macro_pin_final_margin of its limits in the kept database"
 }
 # LIBERTY LIMITS AFTER THE ROUNDS
 # The diodes that a round's antenna repair adds count as load: in r32 they left two fanout buffers at
@@ -606,35 +747,33 @@ proc upsize {inst} {
     return ""
 }
 
-if {$rounds && $best_round == $rounds} {
-    set drivers [liberty_violator_drivers]
-    if {[dict size $drivers]} {
-        set before [cell_states]
-        set before_pins [net_pins]
-        remove_fillers
-        global_route -start_incremental
-        dict for {name inst} $drivers {
-            set from [[$inst getMaster] getName]
-            set to [upsize $inst]
-            if {$to eq ""} {
-                utl::warn FLW 140 "$name ($from) drives a net over the Liberty limits and has no larger size"
-            } else {
-                utl::info FLW 141 "$name from $from to $to"
-            }
+set drivers [liberty_violator_drivers]
+if {[dict size $drivers]} {
+    set before [cell_states]
+    set before_pins [net_pins]
+    remove_fillers
+    global_route -start_incremental
+    dict for {name inst} $drivers {
+        set from [[$inst getMaster] getName]
+        set to [upsize $inst]
+        if {$to eq ""} {
+            utl::warn FLW 140 "$name ($from) drives a net over the Liberty limits and has no larger size"
+        } else {
+            utl::info FLW 141 "$name from $from to $to"
         }
-        detailed_placement
-        reroute_changes $before $before_pins "Liberty limit pass"
-        read_routed_parasitics
-        lassign [worst_slacks] setup hold
-        set left [dict size [liberty_violator_drivers]]
-        utl::info FLW 80 [format "after the Liberty limit pass: worst setup slack %.3f ns, worst hold slack %.3f ns, %d drivers still over the Liberty limits" \
-            $setup $hold $left]
-        if {$left} {
-            utl::warn FLW 137 "$left drivers still over the Liberty limits"
-        }
-    } else {
-        utl::info FLW 138 "no pin over the Liberty limits after the last round"
     }
+    detailed_placement
+    reroute_changes $before $before_pins "Liberty limit pass"
+    read_routed_parasitics
+    lassign [worst_slacks] setup hold
+    set left [dict size [liberty_violator_drivers]]
+    utl::info FLW 80 [format "after the Liberty limit pass: worst setup slack %.3f ns, worst hold slack %.3f ns, %d drivers still over the Liberty limits" \
+        $setup $hold $left]
+    if {$left} {
+        utl::warn FLW 137 "$left drivers still over the Liberty limits"
+    }
+} else {
+    utl::info FLW 138 "no pin over the Liberty limits in the kept database"
 }
 # CLOCK PIN PASS
 # A register whose clock pin hangs at the far end of its leaf net can break sign-off's clock slew limit
@@ -705,41 +844,31 @@ proc buffer_slow_clock_pins {pins} {
     }
 }
 
-if {$rounds && $best_round == $rounds} {
+set pins [slow_clock_pins]
+if {![llength $pins]} {
+    utl::info FLW 144 "no register clock pin over $clock_pin_max_slew ns of slew"
+}
+for {set pass 1} {$pass <= $clock_pin_passes && [llength $pins]} {incr pass} {
+    set before [cell_states]
+    set before_pins [net_pins]
+    remove_fillers
+    global_route -start_incremental
+    buffer_slow_clock_pins $pins
+    detailed_placement
+    reroute_changes $before $before_pins "clock pin pass $pass"
+    read_routed_parasitics
+    lassign [worst_slacks] setup hold
     set pins [slow_clock_pins]
-    if {![llength $pins]} {
-        utl::info FLW 144 "no register clock pin over $clock_pin_max_slew ns of slew"
-    }
-    for {set pass 1} {$pass <= $clock_pin_passes && [llength $pins]} {incr pass} {
-        set before [cell_states]
-        set before_pins [net_pins]
-        remove_fillers
-        global_route -start_incremental
-        buffer_slow_clock_pins $pins
-        detailed_placement
-        reroute_changes $before $before_pins "clock pin pass $pass"
-        read_routed_parasitics
-        lassign [worst_slacks] setup hold
-        set pins [slow_clock_pins]
-        utl::info FLW 80 [format "after clock pin pass %d: worst setup slack %.3f ns, worst hold slack %.3f ns, %d clock pins over %.3f ns" \
-            $pass $setup $hold [llength $pins] $clock_pin_max_slew]
-    }
-    if {[llength $pins]} {
-        utl::warn FLW 146 "clock pins still over $clock_pin_max_slew ns at the slow corner: [lmap pin $pins {get_full_name $pin}]"
-    }
+    utl::info FLW 80 [format "after clock pin pass %d: worst setup slack %.3f ns, worst hold slack %.3f ns, %d clock pins over %.3f ns" \
+        $pass $setup $hold [llength $pins] $clock_pin_max_slew]
+}
+if {[llength $pins]} {
+    utl::warn FLW 146 "clock pins still over $clock_pin_max_slew ns at the slow corner: [lmap pin $pins {get_full_name $pin}]"
 }
 check_antennas -report_file $build/reports/eco_antennas.rpt
 check_placement -verbose
 check_supplies
 write_db $build/5_2_eco.odb
-if {$best_round != $rounds} {
-    if {$best_round == 0} {
-        file copy -force $build/5_route.odb $build/5_2_eco.odb
-    } else {
-        file copy -force $build/5_2_eco_round$best_round.odb $build/5_2_eco.odb
-    }
-    utl::info FLW 84 "the database of round $best_round is kept, since later rounds left it worse"
-}
 foreach round_file [glob -nocomplain $build/5_2_eco_round*.odb] {
     file delete $round_file
 }
