@@ -14,8 +14,8 @@ set macro_pin_margin  0.7                    ;# share of the pin limits above wh
 # measured again after the last round, and those over this share get a buffer
 set macro_pin_final_margin 0.9
 
-# LIBERTY LIMITS
-set liberty_max_slew  2.5074                 ;# ns, the default max_transition of the kit's cell Liberty
+# SLEW AND LOAD LIMITS
+set limit_passes      3                      ;# driver upsizing passes, each rerouting the nets it changes
 
 # PORT REGISTER CLOCKS
 set port_clock_advance 0.20                  ;# ns before the mean arrival

@@ -700,18 +700,18 @@ if {[dict size $pins]} {
 } else {
     utl::info FLW 94 "no macro pin over $macro_pin_final_margin of its limits in the kept database"
 }
-# LIBERTY LIMITS AFTER THE ROUNDS
+# SLEW AND LOAD LIMITS AFTER THE ROUNDS
 # The diodes that a round's antenna repair adds count as load: in r32 they left two fanout buffers at
-# 317 and 308 fF against the 300 of a buf_1. The driver of every net with a pin over the Liberty limits,
-# the flow's tighter slew limit set aside, takes the next larger size, and only the nets that this
-# changes are routed again. Design repair did not serve here: in r34 it split four nets whose diodes
-# it counted as fanout, and setup fell from +0.069 to -0.295 ns.
-proc liberty_violator_drivers {} {
-    set_max_transition $::liberty_max_slew [current_design]
+# 317 and 308 fF against the 300 of a buf_1. Routed nets also detour around the SRAMs further than the
+# global routes did: in r37, 142 pins on 27 nets were over the SDC's 0.75 ns, up to 1.907 ns on a buf_1
+# fanout buffer with 1,328 um of wire for 311 um of span. The driver of every net with a pin over the
+# SDC's limits takes the next larger size, and only the nets that this changes are routed again, up to
+# limit_passes times. Design repair did not serve here: in r34 it split four nets whose diodes it
+# counted as fanout, and setup fell from +0.069 to -0.295 ns.
+proc limit_violator_drivers {} {
     sta::with_output_to_variable text {
         report_check_types -max_slew -max_capacitance -violators
     }
-    set_max_transition $::flow_max_slew [current_design]
     set block [ord::get_db_block]
     set drivers {}
     foreach line [split $text "\n"] {
@@ -720,7 +720,7 @@ proc liberty_violator_drivers {} {
         }
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL"} {
-            utl::warn FLW 139 "$inst_name/$pin_name is over the Liberty limits and not found in the database"
+            utl::warn FLW 139 "$inst_name/$pin_name is over the slew or load limits and not found in the database"
             continue
         }
         foreach iterm [[[$inst findITerm $pin_name] getNet] getITerms] {
@@ -747,33 +747,39 @@ proc upsize {inst} {
     return ""
 }
 
-set drivers [liberty_violator_drivers]
-if {[dict size $drivers]} {
+set drivers [limit_violator_drivers]
+if {![dict size $drivers]} {
+    utl::info FLW 138 "no pin over the slew or load limits in the kept database"
+}
+for {set pass 0} {$pass < $limit_passes && [dict size $drivers]} {incr pass} {
     set before [cell_states]
     set before_pins [net_pins]
     remove_fillers
     global_route -start_incremental
+    set resized 0
     dict for {name inst} $drivers {
         set from [[$inst getMaster] getName]
         set to [upsize $inst]
         if {$to eq ""} {
-            utl::warn FLW 140 "$name ($from) drives a net over the Liberty limits and has no larger size"
+            utl::warn FLW 140 "$name ($from) drives a net over the slew or load limits and has no larger size"
         } else {
             utl::info FLW 141 "$name from $from to $to"
+            incr resized
         }
     }
     detailed_placement
-    reroute_changes $before $before_pins "Liberty limit pass"
+    reroute_changes $before $before_pins "limit pass $pass"
     read_routed_parasitics
     lassign [worst_slacks] setup hold
-    set left [dict size [liberty_violator_drivers]]
-    utl::info FLW 80 [format "after the Liberty limit pass: worst setup slack %.3f ns, worst hold slack %.3f ns, %d drivers still over the Liberty limits" \
-        $setup $hold $left]
-    if {$left} {
-        utl::warn FLW 137 "$left drivers still over the Liberty limits"
+    set drivers [limit_violator_drivers]
+    utl::info FLW 80 [format "after limit pass %d: worst setup slack %.3f ns, worst hold slack %.3f ns, %d drivers still over the slew or load limits" \
+        $pass $setup $hold [dict size $drivers]]
+    if {!$resized} {
+        break
     }
-} else {
-    utl::info FLW 138 "no pin over the Liberty limits in the kept database"
+}
+if {[dict size $drivers]} {
+    utl::warn FLW 137 "[dict size $drivers] drivers still over the slew or load limits: [dict keys $drivers]"
 }
 # CLOCK PIN PASS
 # A register whose clock pin hangs at the far end of its leaf net can break sign-off's clock slew limit
