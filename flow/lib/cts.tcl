@@ -279,18 +279,35 @@ proc subtree_buffer {name x y points} {
     return $buffer
 }
 
-# Points are {x y input-pin}. Returns the eight or fewer nodes left at the top.
+# Points are {x y input-pin}. Returns the eight or fewer nodes left at the top. A leaf never joins
+# registers on either side of an SRAM: in r38's first tree a leaf of the solver with five registers
+# above the fit SRAM's corner and three below it had 0.17 pF of routed wire, and its registers
+# launched 0.47 ns after a capture register of the same subtree.
 proc build_subtree {points} {
     set span $::subtree_leaf_span
+    set groups {}
+    if {[llength $points] > $::clock_cluster_size} {
+        set sides {}
+        foreach point $points {
+            dict lappend sides [region_of [lindex $point 0] [lindex $point 1]] $point
+        }
+        dict for {side members} $sides {
+            lappend groups {*}[compact_groups $members $::clock_cluster_size $span]
+        }
+    }
     while {[llength $points] > $::clock_cluster_size} {
+        if {![llength $groups]} {
+            set groups [compact_groups $points $::clock_cluster_size $span]
+        }
         set nodes {}
-        foreach group [compact_groups $points $::clock_cluster_size $span] {
+        foreach group $groups {
             lassign [centre_of $group] cx cy
             set buffer [subtree_buffer "subtree_$::tree_index" $cx $cy $group]
             incr ::tree_index
             lappend nodes [list [expr {int($cx)}] [expr {int($cy)}] [$buffer findITerm A]]
         }
         set points $nodes
+        set groups {}
         set span Inf
     }
     return $points
