@@ -388,7 +388,17 @@ sign-off's capacitance scale (1.12 at the slow corner, 0.88 at the fast one).
 A round can leave timing worse, since the nets it routes again take new
 paths, so each round's database is kept and the best one, by slack misses
 first and slew or load violations second, becomes the result; in ``r20``
-the first round was the best of three. The router can also lengthen a net
+the first round was the best of three. A round that makes worse the worst
+slack of the check it repairs (hold where hold fails and setup is met,
+setup otherwise) is dropped, and the database before it is kept, the routed
+one for the first round, whether or not port register work is left. In
+``r37`` B's round took setup from +0.067 to -0.329 ns through a fanout
+buffer that design repair placed on the net from ``gw_valid``, and on that
+routed database the rule now drops the round. Late port registers that no
+net fits are listed in ``reports/eco_port_registers.txt`` with the reason
+for each net, and they no longer start a round. The passes below then run
+on the database that is kept, in a session of their own when that is not
+the one in memory. The router can also lengthen a net
 that the round did not touch: in ``r23`` the wire of an SRAM data pin that
 had been at 62% of its slew limit grew from 0.06 to 0.13 pF, and the pin
 reached 0.5955 ns against 0.5952. A last pass therefore measures every
@@ -398,10 +408,13 @@ SRAM pin again and buffers those over 90% of their limits
 
 Two more passes follow, each routing again only the nets it changes. The
 diodes of a round's antenna repair count as load, and in ``r32`` they put
-two ``buf_1`` fanout buffers over the Liberty's 300 fF, so the driver of
-every net with a pin over the Liberty limits (the flow's own 0.75 ns slew
-limit set aside) takes the next larger size; design repair there split
-nets whose diodes it counted as fanout and cost 0.36 ns of setup in
+two ``buf_1`` fanout buffers over the Liberty's 300 fF. Routed nets also
+detour around the SRAMs further than their global routes: ``r37`` left 142
+pins over the SDC's 0.75 ns after its ECO, up to 1.907 ns on a ``buf_1``
+fanout buffer with 1,328 um of wire for 311 um of span. So the driver of
+every net with a pin over the SDC's slew or load limits takes the next
+larger size, up to three times (``limit_passes``); design repair there
+split nets whose diodes it counted as fanout and cost 0.36 ns of setup in
 ``r34``. Then a clock pin pass looks for register clock pins over 0.18 ns
 of slew at the slow corner (sign-off's limit is 150 ps at the typical
 corner, and the pins read 1.35 to 1.68 times their typical slew at the slow
@@ -652,16 +665,10 @@ and core and moves the pins on A's south edge, which must be exactly the 41
 ``trig_*`` pins. It cuts the grid and lists every net with a wire point in
 the strip, destroys those wires and routes the nets again, with the same
 antenna repair as A. B's ECO and final stages then run as A's,
-with B's own settings in ``flow/aml_b/``, which source A's ECO settings and
-run no ECO round: B's routed database carries A's repairs, clock pin
-buffers and port clock buffers, and in ``r37`` it met setup and hold in the
-flow's view (+0.067 and +0.032 ns with the kit's Liberty), while a round took
-setup to -0.329 ns through one fanout buffer that design repair placed
-for the flow's own slew limit. The ECO keeps the routed database in place
-of a worse round only where the round has no port clock work to do, and
-two late port registers that no net fits count as such work, so the round
-is turned off for B rather than left to be kept. Macros, placement and
-routing may change, but the direct approach keeps them.
+with B's own settings in ``flow/aml_b/``, whose ECO settings are A's. B's
+routed database carries A's repairs, clock pin buffers and port clock
+buffers, and its ECO runs the same rounds and passes as A's, so a round
+that makes B's timing worse is dropped by the rule of the ECO stage.
 
 Clock tree and grid in the shorter core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

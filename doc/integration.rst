@@ -247,8 +247,7 @@ from sign-off:
 A chip team that times the netlist and SPEF with either revision of the cell
 library, or reads the models beside it, sees the block meet its clocks.
 Sign-off of ``r37`` passes on both revisions under the release bars. B's
-figures equal A's here, since B keeps A's routing outside the strip and
-runs no ECO round of its own.
+figures equal A's here, since B keeps A's routing outside the strip.
 
 SRAM views
 ----------
