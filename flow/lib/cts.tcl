@@ -719,6 +719,19 @@ for {set round 0} {$round < 2} {incr round} {
     }
 }
 
+# A tap's wire of up to macro_tap_radius hangs on the tap buffer rather than on the tree net, since in
+# r38's second tree three taps of 520 to 894 um on one balance buffer delayed its registers by up to
+# 0.16 ns after the balance step. Each tap buffer moves beside its source.
+set tap_lengths {}
+dict for {inst tap} $taps {
+    set source [dict get $sources $inst]
+    dict set tap_lengths $inst [distance $source [lindex $tap 0]]
+    lassign [$source getLocation] x y
+    [lindex $tap 0] setLocation $x $y
+}
+detailed_placement
+estimate_parasitics -placement
+
 set file [open $build/reports/cts_macro_taps.txt w]
 puts $file [format "%-34s %-5s %-6s %8s %8s  %-34s %8s" macro clock pin arrival advance tap distance]
 dict for {inst tap} $taps {
@@ -726,7 +739,7 @@ dict for {inst tap} $taps {
     set advance [expr {[dict get $means $clock] - [pin_arrival $inst $pin]}]
     set source [dict get $sources $inst]
     puts $file [format "%-34s %-5s %-6s %8.3f %8.3f  %-34s %8.0f" [$inst getName] $clock $pin \
-        [pin_arrival $inst $pin] $advance [$source getName] [distance $source $buffer]]
+        [pin_arrival $inst $pin] $advance [$source getName] [dict get $tap_lengths $inst]]
     if {abs($advance - $macro_clock_advance) > 0.2} {
         utl::warn FLW 65 [format "%s clock is %.3f ns ahead of the registers" [$inst getName] $advance]
     }
