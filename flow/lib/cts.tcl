@@ -54,6 +54,16 @@ proc region_of {x y} {
     return "$below/$above"
 }
 
+proc inside_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box name xa ya xb yb
+        if {$x > $xa && $x < $xb && $y > $ya && $y < $yb} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc iterm_region {iterm} {
     lassign [$iterm getAvgXY] found x y
     return [region_of $x $y]
@@ -63,13 +73,35 @@ proc iterm_region {iterm} {
 # A gate whose registers are spread over the die gets a deep subtree, and the tree builder pads every
 # other branch to match it. Such a gate is split by k-means on its sinks' places, one copy a cluster,
 # each copy placed at its cluster's centre and sharing the gate's enable and test inputs.
+# A gate that stays whole moves to the centre of its registers, where that is clear of the macros:
+# in r38's third tree the solver's gate sat 700 um from most of its registers, and its subtree was the
+# latest by 0.35 ns at global route.
 set clones 0
 foreach gate [$block getInsts] {
-    if {[$gate getMaster] ne $gate_master || [$gate getName] in $clock_gate_whole} {
+    if {[$gate getMaster] ne $gate_master} {
         continue
     }
     set gated_net [[$gate findITerm GCLK] getNet]
     set sinks [input_loads $gated_net]
+    if {![llength $sinks]} {
+        continue
+    }
+    set sx 0
+    set sy 0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set cx [expr {int($sx / [llength $sinks])}]
+    set cy [expr {int($sy / [llength $sinks])}]
+    if {![inside_macro $cx $cy]} {
+        $gate setLocation $cx $cy
+        $gate setPlacementStatus PLACED
+    }
+    if {[$gate getName] in $clock_gate_whole} {
+        continue
+    }
     set groups {}
     foreach iterm $sinks {
         dict lappend groups [iterm_region $iterm] $iterm
@@ -279,35 +311,33 @@ proc subtree_buffer {name x y points} {
     return $buffer
 }
 
-# Points are {x y input-pin}. Returns the eight or fewer nodes left at the top. A leaf never joins
-# registers on either side of an SRAM: in r38's first tree a leaf of the solver with five registers
-# above the fit SRAM's corner and three below it had 0.17 pF of routed wire, and its registers
-# launched 0.47 ns after a capture register of the same subtree.
+# Points are {x y input-pin}. Returns the eight or fewer nodes left at the top. No group joins pins on
+# either side of an SRAM: in r38's first tree a leaf of the solver with five registers above the fit
+# SRAM's corner and three below it had 0.17 pF of routed wire and launched 0.47 ns after a capture
+# register of the same subtree, and in its third tree a branch across the fit SRAM took 0.44 ns of
+# wire delay at global route.
 proc build_subtree {points} {
     set span $::subtree_leaf_span
-    set groups {}
-    if {[llength $points] > $::clock_cluster_size} {
+    set by_side 1
+    while {[llength $points] > $::clock_cluster_size} {
         set sides {}
         foreach point $points {
-            dict lappend sides [region_of [lindex $point 0] [lindex $point 1]] $point
-        }
-        dict for {side members} $sides {
-            lappend groups {*}[compact_groups $members $::clock_cluster_size $span]
-        }
-    }
-    while {[llength $points] > $::clock_cluster_size} {
-        if {![llength $groups]} {
-            set groups [compact_groups $points $::clock_cluster_size $span]
+            dict lappend sides [expr {$by_side ? [region_of [lindex $point 0] [lindex $point 1]] : "all"}] $point
         }
         set nodes {}
-        foreach group $groups {
-            lassign [centre_of $group] cx cy
-            set buffer [subtree_buffer "subtree_$::tree_index" $cx $cy $group]
-            incr ::tree_index
-            lappend nodes [list [expr {int($cx)}] [expr {int($cy)}] [$buffer findITerm A]]
+        dict for {side members} $sides {
+            foreach group [compact_groups $members $::clock_cluster_size $span] {
+                lassign [centre_of $group] cx cy
+                set buffer [subtree_buffer "subtree_$::tree_index" $cx $cy $group]
+                incr ::tree_index
+                lappend nodes [list [expr {int($cx)}] [expr {int($cy)}] [$buffer findITerm A]]
+            }
+        }
+        # A level that joins no two nodes leaves the sides to the level above
+        if {[llength $nodes] >= [llength $points]} {
+            set by_side 0
         }
         set points $nodes
-        set groups {}
         set span Inf
     }
     return $points
@@ -412,15 +442,6 @@ proc pin_arrival {inst pin} {
 # The tree builder puts branch buffers where an H-tree wants them, and in the narrow bands between
 # SRAMs that is often across a macro, so the wire detours around it. Each tree buffer moves to the
 # centre of its loads where that centre is clear of the macros, leaves first, and is then legalized.
-proc inside_macro {x y} {
-    foreach box $::macro_boxes {
-        lassign $box name xa ya xb yb
-        if {$x > $xa && $x < $xb && $y > $ya && $y < $yb} {
-            return 1
-        }
-    }
-    return 0
-}
 
 
 set recentred 0
