@@ -5,8 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each fault below was
 shown with a failing case and fixed in the plan or in the specification. A
 second reading of the plan against the requirements found rows 11 to 15,
-and a review of revision B's plan (``doc/implementation.rst``, Revision B)
-found rows 16 to 25.
+a review of revision B's plan (``doc/implementation.rst``, Revision B)
+found rows 16 to 25, and a review of the changed clock plan of release 1.2
+(``doc/implementation.rst``, Clocks and scan), given only the
+specification, the interface and that plan, found rows 26 to 42.
 The last column names the testbench run (``+test=NAME``), flow run or check
 of this project that covers the row. A row whose cover has not run yet says
 so, and it is listed in ``tb/pending`` or ``signoff/pending``.
@@ -236,3 +238,133 @@ so, and it is listed in ``tb/pending`` or ``signoff/pending``.
      - The straps end at B's die edge, y = 147.42 um in A's frame. The grid has
        no ring.
      - sign-off ``grid`` and ``routing`` on B
+   * - 26
+     - The plan said every register lies three to five stages below the port.
+       The trunk is the tree builder's H-tree with a buffer every 300 um, so
+       the subtree roots sit about eight buffers down, and 2.4 to 2.9 ns over
+       five stages would be 0.5 ns a stage.
+     - medium
+     - The plan states the trunk's depth and its share of the insertion
+       delay, and the subtree depth below each root.
+     - ``make power_table`` on ``r38`` (clock cells by level)
+   * - 27
+     - The margin to the 3.0 ns cap rested on ``r37``'s offset between the
+       placement estimate and the extracted wires, on another tree.
+     - medium
+     - The latest register is measured on the extracted wires of the final
+       database.
+     - ``checks/clock_tree.tcl`` on ``r38`` (both revisions)
+   * - 28
+     - No arrival or spread was given at the fast corner, where hold is
+       signed off, and the gate cell may scale differently from the buffers.
+     - medium
+     - The final reports give the ``clk`` arrivals at the fast corner beside
+       the slow ones.
+     - ``final_corners.txt`` and sign-off hold at the fast corner on ``r38``
+   * - 29
+     - The balance window of 0.45 ns is wider than the port window of 0.3 ns,
+       and the plan gave no mean arrival.
+     - medium
+     - The port registers are judged against the mean of the final tree, and
+       the ECO's port register work moves or delays those outside 0.2 ns.
+     - port register check of ``checks/clock_tree.tcl`` and sign-off
+       ``clocks`` at every corner on ``r38``
+   * - 30
+     - A gated port register or one at the die edge can be left late with no
+       remedy.
+     - medium
+     - The ECO lists every late port register that no net fits, with the
+       reason for each net, in ``reports/eco_port_registers.txt``.
+     - the same checks on ``r38``, and the ECO's list
+   * - 31
+     - A register or gate moved by the port ECO adds wire and load to a tree
+       net that was sized before.
+     - low
+     - A net takes a moved register only with fewer than 8 loads, a driver
+       within 400 um and at most 0.15 ns of slew at the slow corner. The
+       clock pin pass buffers leaves whose pins are left slow.
+     - sign-off ``electrical`` (fanout and slew at every corner) and
+       ``clocks`` (clock slew) on ``r38``
+   * - 32
+     - The plan did not say whether the mean arrival that the port budgets
+       count from is taken per corner.
+     - low
+     - Each SDC computes the mean in the session that reads it, and sign-off
+       and the final reports load one corner per session.
+     - sign-off port skew at each corner on ``r38``
+   * - 33
+     - A macro tap's wire of up to 900 um hung on the tree net after the tree
+       was balanced. In ``r38``'s second tree three taps of 520 to 894 um on
+       one balance buffer delayed its registers by up to 0.16 ns.
+     - high
+     - Each tap buffer sits beside its source, so the long wire is on the tap
+       net.
+     - trial on ``r38``'s placement (2.389 to 2.975 ns before, 2.389 to 2.831
+       ns after), ``reports/cts_macro_taps.txt``
+   * - 34
+     - Hold is repaired before the port ECO's buffers and moves and not after
+       them.
+     - medium
+     - The ECO's round repairs hold after its port work. The passes after the
+       round change only clock pins and drivers and are checked by the final
+       timing.
+     - sign-off hold at the fast and slow corners in both modes on ``r38``
+   * - 35
+     - Chain removal could take hold buffers, balance buffers or the buffers
+       of the subtrees, which have the same shape.
+     - low
+     - Removal takes only cells named ``rebuffer`` by setup repair, and stops
+       the stage if it removes any other cell. The plan now says so.
+     - FLW-0133 and FLW-0134 in the stage logs of ``r38``
+   * - 36
+     - The copies of a split gate can put skew under paths between their
+       registers, as the solver's did in ``r29``.
+     - medium
+     - Only the solver's gate passes long paths among its own registers and
+       stays whole. Paths between copies are timed as any other.
+     - ``make path_classes`` (class clock skew) and sign-off setup and hold
+       on ``r38``
+   * - 37
+     - The flow's 50 ps hold margin and sign-off's 50 ps of uncertainty may
+       count the same allowance.
+     - low
+     - They add up. The flow reads the same SDC with its uncertainty and
+       repairs 50 ps beyond it, on estimated wires.
+     - final hold at the fast corner against sign-off's on ``r38``
+   * - 38
+     - Chains are stitched by location before the tree is built, so hops
+       cross leaves, subtrees and regions, and take hold cells in shift mode.
+     - low
+     - Left as it is. Shift runs at 40 ns, and hold repair covers the hops.
+     - sign-off hold in ``shift`` at the fast corner on ``r38``
+   * - 39
+     - ``scan_en`` was described both as a ``clk`` input and as bounded by
+       the 40 ns shift period.
+     - low
+     - The flow times ``scan_en`` from the mean clock arrival with a 40 ns
+       maximum delay from its port, because it changes only between shift
+       and capture. Sign-off holds it constant in both modes, so no
+       launch-off-shift timing is signed off.
+     - ``checks/exceptions.tcl`` on ``r38``
+   * - 40
+     - The statement that B keeps A's clock timing rested only on no cell
+       lying in the strip.
+     - low
+     - B's own checks measure the tree again on B's extracted wires, and
+       every net with wire in the strip is listed and routed again.
+     - ``checks/clock_tree.tcl`` and sign-off ``clocks`` and ``ir`` on B in
+       ``r38``, FLW-0129
+   * - 41
+     - Registers with no macro above or below them had no region, and the
+       plan did not say where ``apb_prdata`` is launched.
+     - low
+     - Such registers form regions of their own. ``apb_prdata`` leaves from
+       ``pclk`` registers.
+     - FLW-0068 in the clock stage log, sign-off port skew on ``pclk``
+   * - 42
+     - Several numbers had no source: the wire capacitance, the star factor,
+       the load limits and their slew.
+     - low
+     - The plan names the platform's clock wire capacitance and the kit's
+       Liberty tables for the limits and their slew.
+     - the plan (Clocks and scan)

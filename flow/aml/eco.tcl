@@ -16,6 +16,7 @@ set macro_pin_final_margin 0.9
 
 # SLEW AND LOAD LIMITS
 set limit_passes      3                      ;# driver upsizing passes, each rerouting the nets it changes
+set limit_buffer      sg13g2_buf_4           ;# beside a driver that has no larger size
 
 # PORT REGISTER CLOCKS
 set port_clock_advance 0.20                  ;# ns before the mean arrival

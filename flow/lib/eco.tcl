@@ -732,6 +732,30 @@ proc limit_violator_drivers {} {
     return $drivers
 }
 
+# A driver with no larger size gets a buffer beside it that takes over every load of its net. In r38,
+# 16 nets were left so, driven by nand2_2, o21ai_1, a221oi_1, hold delay cells and a sdfrbpq_2.
+set limit_buffer_index 0
+proc buffer_after {inst} {
+    set block [ord::get_db_block]
+    set net [[$inst getFirstOutput] getNet]
+    set name "limit_buffer_$::limit_buffer_index"
+    incr ::limit_buffer_index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::limit_buffer] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    return $name
+}
+
 proc upsize {inst} {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
@@ -761,7 +785,8 @@ for {set pass 0} {$pass < $limit_passes && [dict size $drivers]} {incr pass} {
         set from [[$inst getMaster] getName]
         set to [upsize $inst]
         if {$to eq ""} {
-            utl::warn FLW 140 "$name ($from) drives a net over the slew or load limits and has no larger size"
+            utl::info FLW 140 "$name ($from) has no larger size and drives its net through [buffer_after $inst]"
+            incr resized
         } else {
             utl::info FLW 141 "$name from $from to $to"
             incr resized
