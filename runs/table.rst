@@ -399,3 +399,12 @@ markers. Cell area is without fill.
      - 0
      - 762,955 / 762,961
      - ``r37_release_1_1.rst``
+   * - r38
+     - candidate of release 1.2, A and B
+     - +0.044 / see record (final, kit); +0.060 / see record (sign-off)
+     - 0
+     - +0.026 (final, kit, A)
+     - 0
+     - 0
+     - 738,635 (A)
+     - ``r38_power.rst``

@@ -251,8 +251,11 @@ close $listed
 close $file
 
 # Detailed router's own length of two nets, to compare with the decoded wires
-foreach name {clk clk_region8} {
+foreach name {clk clk_region0_root_net} {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
     puts [format "%s: wire decoder %.2f um" $name [lindex [wire_figures $net] 0]]
     report_wire_length -net $name -detailed_route
 }

@@ -64,7 +64,7 @@ def clock_kind(name, master):
     base = leaf(name)
     if CLOCK_GATE.match(master):
         return "clock gate"
-    for pattern, kind in ((r"_region\d+_root$", "region root"), (r"^gatetree_", "gate subtree"),
+    for pattern, kind in ((r"_region\d+_root$", "region root"), (r"^gatetree_", "gate subtree"), (r"^subtree_", "subtree"),
                           (r"^clkbuf_", "tree"), (r"^delaybuf_", "padding"), (r"_clock_tap$", "macro tap"),
                           (r"^clock_balance_", "balance"), (r"^port_clock_buffer", "ECO port clock"),
                           (r"^clock_pin_buffer", "ECO clock pin"), (r"^clkload", "dummy load")):
