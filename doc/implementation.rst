@@ -413,9 +413,11 @@ detour around the SRAMs further than their global routes: ``r37`` left 142
 pins over the SDC's 0.75 ns after its ECO, up to 1.907 ns on a ``buf_1``
 fanout buffer with 1,328 um of wire for 311 um of span. So the driver of
 every net with a pin over the SDC's slew or load limits takes the next
-larger size, up to three times (``limit_passes``); design repair there
-split nets whose diodes it counted as fanout and cost 0.36 ns of setup in
-``r34``. Then a clock pin pass looks for register clock pins over 0.18 ns
+larger size, up to three times (``limit_passes``), and a driver that has
+no larger size gets a ``buf_4`` beside it that takes over its loads (in
+``r38``, 15 such drivers were ``nand2_2``, ``o21ai_1`` and hold delay
+cells). Design repair there split nets whose diodes it counted as fanout
+and cost 0.36 ns of setup in ``r34``. Then a clock pin pass looks for register clock pins over 0.18 ns
 of slew at the slow corner (sign-off's limit is 150 ps at the typical
 corner, and the pins read 1.35 to 1.68 times their typical slew at the slow
 corner in ``r36``, the least where the wire dominates). On each such leaf
