@@ -401,10 +401,10 @@ markers. Cell area is without fill.
      - ``r37_release_1_1.rst``
    * - r38
      - candidate of release 1.2, A and B
-     - +0.044 / see record (final, kit); +0.060 / see record (sign-off)
+     - +0.044 / +0.044 (final, kit); +0.060 / +0.060 (sign-off)
      - 0
-     - +0.026 (final, kit, A)
+     - +0.026 / +0.026 (final, kit)
      - 0
      - 0
-     - 738,635 (A)
+     - 738,635 / 738,635
      - ``r38_power.rst``
