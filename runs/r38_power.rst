@@ -283,5 +283,13 @@ What did not work, and what went wrong
   target without them, and the registers (14.0 mW) are now the largest
   share.
 
+Revision A as routed in ``r38``:
+
 .. image:: r38_route.png
+   :width: 600
+
+Revision B as routed in ``r38`` (``runs/r38_b_route.png``) keeps A's
+routing outside the strip.
+
+.. image:: r38_b_route.png
    :width: 600
