@@ -345,6 +345,18 @@ registers arrived between 2.437 and 2.880 ns at the slow corner on the
 placement estimate, which reads about 0.15 ns later than the extracted
 wires did in ``r37``, and the ``pclk`` registers between 0.662 and 0.711 ns.
 
+The placement estimate read the trunk's long wires slower than extraction
+did, the more so the longer the path: on ``r38``'s final database it put the
+registers between 2.385 and 2.817 ns where the extracted wires of the slow
+corner gave 2.083 and 2.696 ns, so the balance saw the gates at the far end
+of the east trunk as timely and ``r38`` ended with a spread of 0.613 ns. The
+tree stage therefore estimates clock wires at 0.8e-3 kohm/um and
+1.58e-4 pF/um (``clock_wire_estimate``), against the platform's 2.49e-3 and
+1.45e-4: the capacitance is that of the routed clock nets over 400 um, by
+layer, and the resistance the value at which the estimate on that database
+gave 2.094 to 2.687 ns, mean 2.425 ns, against 2.083 to 2.696 ns, mean
+2.417 ns, extracted. Signal wires keep the platform's estimate.
+
 The receiver and the sink are balanced to the mean arrival, so the ECO
 works on the port registers of every data port (``port_clock_skip`` lists
 the inputs that have none). Each leaf net whose port registers arrive more

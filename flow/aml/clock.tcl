@@ -17,6 +17,11 @@ set max_insertion_delay   3.0                ;# ns, slow corner
 # buf_4 takes half the internal energy of a buf_8 at every edge
 set subtree_buffers       {sg13g2_buf_4 0.045 sg13g2_buf_8 0.09 sg13g2_buf_16 Inf}   ;# pF
 set clock_wire_cap        0.000145           ;# pF/um, the platform's clock wire
+# Clock wire of the placement estimates in the tree stage. The platform's clock wire (2.49e-3 kohm/um)
+# put r38's final registers at 2.385 to 2.817 ns where its extraction gave 2.083 to 2.696 ns, and the
+# balance then left the far east gates early. 0.8e-3 kohm/um and 1.58e-4 pF/um (the routed clock nets'
+# capacitance over 400 um, by layer) give 2.094 to 2.687 ns, mean 2.425 against 2.417, on that database
+set clock_wire_estimate   {0.8e-3 1.58e-4}   ;# kohm/um, pF/um
 set subtree_leaf_span     160                ;# um, half perimeter of a leaf's registers
 set clock_gate_clusters   {4 300}            ;# clock gates on the tree, by number and diameter in um
 set clock_gate_sinks      100                ;# a gate with more sinks is cloned by location

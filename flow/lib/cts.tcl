@@ -4,6 +4,7 @@ source flow/lib/corners.tcl
 read_db $build/3_scan.odb
 read_flow_sdc
 source $rc_file
+set_wire_rc -clock -resistance [lindex $clock_wire_estimate 0] -capacitance [lindex $clock_wire_estimate 1]
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
