@@ -31,7 +31,7 @@ if {$route_repair} {
     }
     repair_timing -hold -hold_margin $route_hold_margin -verbose
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build/reports/global_route_repair_congestion.rpt
+    global_route -end_incremental -allow_congestion
 
     # The buffers of that repair drive new nets, first routed here, and some of them also go around an
     # SRAM (r37: a buf_1 fanout buffer with 1,328 um of wire for 311 um of span, 1.91 ns of slew), so
@@ -46,8 +46,14 @@ if {$route_repair} {
         global_route -start_incremental
         repair_design
         detailed_placement
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
     }
+
+    # The incremental router can leave overflow where a whole route of the same placement has none: in
+    # trial x8 the second pass above stopped on it (GRT-0116), and a whole global route of that
+    # database had none, at 15.4% usage. The design is therefore routed again as a whole after the
+    # repair, with the first route's allowance.
+    global_route -congestion_report_file $build/reports/global_route_repair_congestion.rpt -verbose -allow_congestion
 }
 
 # CHECKS
