@@ -19,11 +19,7 @@ global_route -congestion_report_file $build/reports/global_route_congestion.rpt 
 # No vertical signal layer crosses an SRAM, so a net with pins above and below one is routed around
 # it, and the placement estimate misses that detour. Slew, load, setup and hold are repaired on the
 # global routes, with each corner's capacitance scaled as the extraction corners are, and the nets
-# that the repair touched are routed again. Like the first route, these incremental routes may leave
-# a little overflow to the detailed router: in trial x8 one stopped on it (GRT-0116), and a whole
-# global route of that database had none, at 15.4% usage. Routing the whole design again after the
-# repair instead (r39's first global route) moved critical nets onto detours, and setup went from
-# +0.039 to -0.389 ns with a nor2b_1 at 1.01 ns of slew.
+# that the repair touched are routed again.
 if {$route_repair} {
     scale_layer_rc
     estimate_parasitics -global_routing
@@ -35,8 +31,7 @@ if {$route_repair} {
     }
     repair_timing -hold -hold_margin $route_hold_margin -verbose
     detailed_placement
-    global_route -end_incremental -allow_congestion -verbose \
-        -congestion_report_file $build/reports/global_route_repair_congestion.rpt
+    global_route -end_incremental -allow_congestion
 
     # The buffers of that repair drive new nets, first routed here, and some of them also go around an
     # SRAM (r37: a buf_1 fanout buffer with 1,328 um of wire for 311 um of span, 1.91 ns of slew), so
@@ -51,8 +46,18 @@ if {$route_repair} {
         global_route -start_incremental
         repair_design
         detailed_placement
-        global_route -end_incremental -allow_congestion -verbose
+        global_route -end_incremental -allow_congestion
     }
+
+    # The incremental router can leave overflow where a whole route of the same placement has none: in
+    # trial x8 the second pass above stopped on it (GRT-0116), and a whole global route of that
+    # database had none, at 15.4% usage. Left to the detailed router instead (r39's third global
+    # route), the incremental routes reported 5.2 million overflow on Metal5 (808% usage, 65,523 in
+    # one gcell, a count below zero read as unsigned), so their guides cannot be trusted. The design
+    # is therefore routed again as a whole after the repair, with the first route's allowance. That
+    # moves some nets onto longer routes (r39: setup +0.039 ns after the repair, -0.389 ns after the
+    # whole route, a nor2b_1 at 1.01 ns of slew); the ECO repairs them on the extracted wires.
+    global_route -congestion_report_file $build/reports/global_route_repair_congestion.rpt -verbose -allow_congestion
 }
 
 # CHECKS
