@@ -385,7 +385,15 @@ flow's slew or load limit in ``r19``'s routed database, 162 had pins on both
 sides of a macro and 43 more drove SRAM inputs. The stage therefore repairs
 slew, load, setup (0.05 ns in hand) and hold (0.05 ns) on the global routes,
 with each corner's layer capacitance scaled as the extraction corners are,
-and routes the touched nets again. Detailed routing places the fill first
+and routes the touched nets again. In ``r39`` those incremental routes
+reported 5.2 million gcells of overflow on Metal5 (808% usage, 65,523 in one
+gcell: a count below zero read as unsigned), while a whole global route of
+the same database had none at 15.4% usage, so the stage now routes the whole
+design again after the repair and gives the detailed router those guides.
+Nets then take somewhat different routes than the repair saw: setup went
+from +0.039 to -0.389 ns at the slow corner, on a ``nor2b_1`` that the new
+route left at 1.01 ns of slew, which the ECO's limits pass repairs on the
+extracted wires. Detailed routing places the fill first
 and repairs antennas with ``sg13g2_antennanp`` diodes, up to three rounds.
 
 The ECO stage (``flow/lib/eco.tcl``) then reads the routed wires extracted
