@@ -386,7 +386,7 @@ sides of a macro and 43 more drove SRAM inputs. The stage therefore repairs
 slew, load, setup (0.05 ns in hand) and hold (0.05 ns) on the global routes,
 with each corner's layer capacitance scaled as the extraction corners are,
 and routes the touched nets again. In ``r39`` those incremental routes
-reported 5.2 million gcells of overflow on Metal5 (808% usage, 65,523 in one
+reported a total overflow of 5.2 million on Metal5 (808% usage, 65,523 in one
 gcell: a count below zero read as unsigned), while a whole global route of
 the same database had none at 15.4% usage, so the stage now routes the whole
 design again after the repair and gives the detailed router those guides.
