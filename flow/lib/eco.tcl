@@ -560,7 +560,10 @@ proc reroute_changes {before before_pins label} {
         }
     }
     utl::info FLW 81 "$label: $changed cells added, moved or resized, [dict size $touched] nets rerouted"
-    global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+    # In r39 the global route stage's incremental routes reported a wrapped overflow count on Metal5
+    # (5.2 million, 808% usage) where a whole route had none; here the routed wires of every other net
+    # stay, so the overflow is reported and left to the detailed router, whose violations are counted
+    global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build/reports/eco_congestion.rpt
     detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
     filler_placement $fill_cells
     global_connect
