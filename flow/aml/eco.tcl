@@ -1,7 +1,10 @@
 # ROUNDS
 # The ECO reads each corner with sign-off's capacitance scale, so a small margin is enough
-# With the repair at global route, r20's first round was its best, and two more left it worse
-set eco_rounds        1                      ;# timing and electrical repair rounds on the routed database
+# With the repair at global route, r20's first round was its best, and two more left it worse. In r39 one
+# round took A from -0.617 to -0.082 ns, and the solver path left over runs through nets that the round
+# routed again (a buf_2 driving 0.19 pF at 0.61 ns of slew). A second round reads those wires extracted,
+# and is dropped like any round that leaves the slack it repairs worse.
+set eco_rounds        2                      ;# timing and electrical repair rounds on the routed database
 set setup_margin      0.05                   ;# ns
 set eco_hold_margin   0.05                   ;# ns
 
