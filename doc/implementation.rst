@@ -398,7 +398,7 @@ and repairs antennas with ``sg13g2_antennanp`` diodes, up to three rounds.
 
 The ECO stage (``flow/lib/eco.tcl``) then reads the routed wires extracted
 in a session of its own, because extraction drops the router's patches from
-the database it works on. One round (``eco_rounds``) takes out the fill,
+the database it works on. Each of two rounds (``eco_rounds``) takes out the fill,
 makes the port register moves above, buffers every SRAM pin over 70% of its
 slew or load limit (``macro_pin_margin``), repairs design rules, setup
 (0.05 ns in hand) and hold (0.05 ns), legalizes, destroys the wires of every
@@ -408,7 +408,9 @@ sign-off's capacitance scale (1.12 at the slow corner, 0.88 at the fast one).
 A round can leave timing worse, since the nets it routes again take new
 paths, so each round's database is kept and the best one, by slack misses
 first and slew or load violations second, becomes the result; in ``r20``
-the first round was the best of three. A round that makes worse the worst
+the first round was the best of three. In ``r39`` A's first round left
+-0.082 ns and its second -0.049 ns, both in the kit's Liberty, each losing
+0.09 to 0.12 ns of its repair when its nets were routed again. A round that makes worse the worst
 slack of the check it repairs (hold where hold fails and setup is met,
 setup otherwise) is dropped, and the database before it is kept, the routed
 one for the first round, whether or not port register work is left. In

@@ -408,3 +408,12 @@ markers. Cell area is without fill.
      - 0
      - 738,635 / 738,635
      - ``r38_power.rst``
+   * - r39
+     - candidate of release 1.2, A (B's ECO stopped, RSZ-0074)
+     - -0.062 (final, kit); +0.057 (sign-off)
+     - -0.062 (final, kit)
+     - +0.053 (final, kit)
+     - 0
+     - 0
+     - 739,422
+     - ``r39_candidate.rst``
