@@ -625,7 +625,7 @@ if {$kept_database ne ""} {
             if {![string match "*RSZ-0074*" $message]} {
                 error $message
             }
-            utl::warn FLW 152 "ECO round $rounds: setup repair stopped ($message); repaired again without buffering"
+            utl::warn FLW 151 "ECO round $rounds: setup repair stopped ($message); repaired again without buffering"
             repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
         }
         if {[remove_buffer_chains "ECO round $rounds"]} {
