@@ -617,17 +617,7 @@ if {$kept_database ne ""} {
         }
         buffer_macro_pins [macro_pins_over $macro_pin_margin]
         repair_design
-        # The resizer can stop when it cannot rebuild a net's tree from the global routes (RSZ-0074):
-        # in r39 B's first round stopped on the net _21536_ (its route reached 1 of 5 pins), with and
-        # without A's guides widened to B's gcells. The setup repair then runs again without buffering,
-        # which does not rebuild trees; the rule below still drops a round that leaves setup worse.
-        if {[catch {repair_timing -setup -setup_margin $setup_margin -verbose} message]} {
-            if {![string match "*RSZ-0074*" $message]} {
-                error $message
-            }
-            utl::warn FLW 151 "ECO round $rounds: setup repair stopped ($message); repaired again without buffering"
-            repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
-        }
+        repair_timing -setup -setup_margin $setup_margin -verbose
         if {[remove_buffer_chains "ECO round $rounds"]} {
             repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
         }
