@@ -266,8 +266,24 @@ B's outline change ran on A's final database. Its ECO stopped 76 s into
 round 1: setup repair (-0.062 ns at ``u_edgefit.acc[28]``) tried to buffer
 the net ``_21536_`` from ``_52476_/Y`` and the resizer could not build its
 tree from the global routes (RSZ-0074, ``found route to 1 pins, expected
-5``). The net's routes came from A; the cause was not pinned down. B has
-no sign-off in this run, and the pin check did not run.
+5``). B has no sign-off in this run, and the pin check did not run.
+
+Two attempts on it, each taken out again:
+
+- B's gcells start at its die edge, 147.42 um (20.475 gcells of 7.2 um)
+  above A's, so the guides that B keeps from A lie across B's gcells
+  (checked on ``_21536_``). With each of the 345,545 such guides widened to
+  the B gcells it overlaps (``866efba``, 9 s), the ECO stopped at the same
+  net 82 s in.
+- With the setup repair run again without buffering after RSZ-0074
+  (``270618d``, B's ECO only, with A's ECO database unchanged), round 1
+  finished at -0.056 ns (from -0.062 ns), and design repair in round 2
+  stopped on RSZ-0074 at the net ``_24497_`` (``found route to 1 pins,
+  expected 3``).
+
+A's ECO rounds met the same kind of net only as warnings (RSZ-0075,
+``makeBufferedNet failed``). In ``r38`` B's round ran, from a setup slack
+of +0.044 ns.
 
 What is open
 ------------
@@ -277,7 +293,8 @@ What is open
   loses 0.09 to 0.12 ns of what its repair gained when its nets are routed
   again. ``r38`` met it at +0.044 ns with global-route guides from the
   incremental routes, which ``r39`` had to replace.
-- B's ECO (RSZ-0074).
+- B's ECO (RSZ-0074), in setup and in design repair; its cause is not
+  found.
 - The incremental global route fault after the repair (Metal5 count).
 - Hold buffers rose from 723 to 772, some of them for skews that only
   global routing's estimate shows.
