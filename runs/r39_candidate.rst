@@ -131,8 +131,11 @@ Global routing
        3.149 ns in global routing's estimate
 
 An incremental route with no change on the routed stage's database left no
-overflow, so the fault comes with the repair's changes; its cause was not
-found. Global routing's estimate reads the trunk slow, as the platform's
+overflow, so the fault comes with the repair's changes. Repeated at 6
+threads (trial x8, 808.81% again), the database written after the first
+incremental route held no net with an unusual Metal5 guide (966 nets, the
+longest 1,951 um), so the count does not come from routes; its cause was
+not found. Global routing's estimate reads the trunk slow, as the platform's
 clock wire did, so its view of the balanced tree has a spread of 0.80 ns,
 and its hold repair works on skews that extraction does not show; those
 buffers are counted below.
