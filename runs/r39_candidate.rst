@@ -181,6 +181,40 @@ Trial x9 (a clone of ``5fc4048`` with ``setup_margin`` 0.15 ns in place of
 -0.099 ns and dropped by the rule, the limits passes -0.048 ns with no
 driver over the limits. Not committed: it does not meet the target.
 
+The loss grows with the repair. The setup repair of each round reached, and
+the round then measured on its routed and extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - repair reached, ns
+     - after routing, ns
+     - lost, ns
+   * - ``r39``, round 1 (margin 0.05)
+     - +0.003
+     - -0.082
+     - 0.085
+   * - ``r39``, round 2
+     - +0.067
+     - -0.049
+     - 0.116
+   * - x9, round 1 (margin 0.15)
+     - +0.124
+     - -0.047
+     - 0.171
+   * - x9, round 2
+     - +0.135
+     - -0.099
+     - 0.234
+
+During the repair the ECO session has the extracted wires of the nets it
+had, and none for the nets that the repair makes or changes: OpenSTA warns
+``EST-0027 no estimated parasitics. Using wire load models.`` and times
+those nets without wire. A larger margin therefore buys more changes that
+the repair reads too fast, and no margin closes it. This was read from the
+logs and not yet tested with an estimate for the changed nets.
+
 Results, revision A
 -------------------
 
