@@ -212,8 +212,19 @@ During the repair the ECO session has the extracted wires of the nets it
 had, and none for the nets that the repair makes or changes: OpenSTA warns
 ``EST-0027 no estimated parasitics. Using wire load models.`` and times
 those nets without wire. A larger margin therefore buys more changes that
-the repair reads too fast, and no margin closes it. This was read from the
-logs and not yet tested with an estimate for the changed nets.
+the repair reads too fast, and no margin closes it. Two trials gave the
+changed nets an estimate (``est::set_parasitics_src``, the unchanged nets
+keeping their extracted wires), each on copies of ``r39``'s A databases
+and not committed:
+
+- x10, the placement estimate: round 1 ended at -0.158 ns. Its setup
+  repair took out three buffers that had been placed for long routes, and
+  the placement estimate, which knows no detour around an SRAM, read the
+  joined nets short (+0.119 ns before routing).
+- x11, the global-route estimate: the ECO stopped with a floating point
+  exception in ``dpl::Opendp::pointOffMacro``, called from
+  ``rsz::Resizer::insertBufferPostProcess``, as round 1 inserted its first
+  buffers.
 
 Results, revision A
 -------------------
