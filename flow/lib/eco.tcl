@@ -526,6 +526,31 @@ proc round_aims {setup hold} {
     return $aims
 }
 
+# LEGALIZATION OF THE CHANGES
+# Each cell that the repair left as it was is LOCKED while the new and resized cells are legalized, so
+# that only these move and only their nets are routed again. In r39's first round 827 cells were added,
+# moved or resized and 1,136 nets were routed again, and the round lost 0.085 ns between its repair and
+# the extracted wires of the routed result. With the other cells held, the same rounds on r39's routed
+# database changed 285 and 28 cells and routed 536 and 69 nets again, and the ECO ended at -0.052 ns in
+# place of -0.062 ns (kit Liberty, before the sizing pass below).
+proc legalize_changes {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]
+            || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            continue
+        }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 152 "[llength $locked] unchanged cells held in place while the changes were legalized"
+}
+
 # A net is routed again where one of its cells was added, moved or resized, or where its pins
 # changed because the repair removed or inserted a cell on it. The caller has taken the fill out and
 # started incremental global routing.
@@ -616,13 +641,18 @@ if {$kept_database ne ""} {
             raise_late_registers $late_ports [dict keys $late_gates]
         }
         buffer_macro_pins [macro_pins_over $macro_pin_margin]
-        repair_design
-        repair_timing -setup -setup_margin $setup_margin -verbose
+        # Without buffering (eco_buffering 0) the round repairs setup by sizing, pin swaps and cloning alone
+        if {$eco_buffering} {
+            repair_design
+            repair_timing -setup -setup_margin $setup_margin -verbose
+        } else {
+            repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
+        }
         if {[remove_buffer_chains "ECO round $rounds"]} {
             repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
         }
         repair_timing -hold -hold_margin $eco_hold_margin -verbose
-        detailed_placement
+        legalize_changes $before
         reroute_changes $before $before_pins "ECO round $rounds"
         read_routed_parasitics
         lassign [worst_slacks] setup hold
@@ -689,7 +719,7 @@ if {[dict size $pins]} {
     remove_fillers
     global_route -start_incremental
     buffer_macro_pins $pins
-    detailed_placement
+    legalize_changes $before
     reroute_changes $before $before_pins "macro pin pass"
     read_routed_parasitics
     lassign [worst_slacks] setup hold
@@ -795,7 +825,7 @@ for {set pass 0} {$pass < $limit_passes && [dict size $drivers]} {incr pass} {
             incr resized
         }
     }
-    detailed_placement
+    legalize_changes $before
     reroute_changes $before $before_pins "limit pass $pass"
     read_routed_parasitics
     lassign [worst_slacks] setup hold
@@ -888,7 +918,7 @@ for {set pass 1} {$pass <= $clock_pin_passes && [llength $pins]} {incr pass} {
     remove_fillers
     global_route -start_incremental
     buffer_slow_clock_pins $pins
-    detailed_placement
+    legalize_changes $before
     reroute_changes $before $before_pins "clock pin pass $pass"
     read_routed_parasitics
     lassign [worst_slacks] setup hold
@@ -898,6 +928,56 @@ for {set pass 1} {$pass <= $clock_pin_passes && [llength $pins]} {incr pass} {
 }
 if {[llength $pins]} {
     utl::warn FLW 146 "clock pins still over $clock_pin_max_slew ns at the slow corner: [lmap pin $pins {get_full_name $pin}]"
+}
+# SETUP SIZING PASS
+# Buffering in a round makes new nets, which the repair times without wire, and the round then loses
+# what it gained once they are routed. Sizing alone keeps every net and its routed wire, and the cells
+# it leaves as they were stay in place, so only the resized cells' nets are routed again. On r39 A's ECO
+# result one pass resized 4 cells on the edge fitter's solver path, rerouted 8 nets and took setup in
+# the kit Liberty from -0.062 to +0.061 ns. A pass that leaves setup worse, or hold worse where it
+# fails, gives the cells their sizes back.
+proc resized_back {before} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            set master [lindex [dict get $before $name] 0]
+            if {[[$inst getMaster] getName] ne $master} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                incr count
+            }
+        }
+    }
+    return $count
+}
+lassign [worst_slacks] setup hold
+for {set pass 1} {$pass <= $sizing_passes && $setup < 0} {incr pass} {
+    set start_setup $setup
+    set start_hold $hold
+    set before [cell_states]
+    set before_pins [net_pins]
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+        -skip_pin_swap -verbose
+    legalize_changes $before
+    reroute_changes $before $before_pins "sizing pass $pass"
+    read_routed_parasitics
+    lassign [worst_slacks] setup hold
+    utl::info FLW 80 [format "after sizing pass %d: worst setup slack %.3f ns, worst hold slack %.3f ns" $pass $setup $hold]
+    if {$setup < $start_setup - 1e-4 || ($hold < 0 && $hold < $start_hold - 1e-4)} {
+        set undo_before [cell_states]
+        set undo_pins [net_pins]
+        remove_fillers
+        global_route -start_incremental
+        utl::warn FLW 153 "sizing pass $pass made timing worse, and its [resized_back $before] resized cells take their sizes back"
+        legalize_changes $undo_before
+        reroute_changes $undo_before $undo_pins "sizing pass $pass undone"
+        read_routed_parasitics
+        lassign [worst_slacks] setup hold
+        utl::info FLW 80 [format "after sizing pass %d undone: worst setup slack %.3f ns, worst hold slack %.3f ns" $pass $setup $hold]
+        break
+    }
 }
 check_antennas -report_file $build/reports/eco_antennas.rpt
 check_placement -verbose
