@@ -7,7 +7,6 @@
 set eco_rounds        2                      ;# timing and electrical repair rounds on the routed database
 set setup_margin      0.05                   ;# ns
 set eco_hold_margin   0.05                   ;# ns
-set eco_buffering     1                      ;# design repair and buffering in each round's setup repair
 set sizing_passes     2                      ;# setup repair by sizing alone after the other passes
 
 # MACRO PINS

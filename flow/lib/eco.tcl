@@ -602,6 +602,33 @@ proc reroute_changes {before before_pins label} {
     }
 }
 
+# BUFFERING
+# The resizer buffers a net along its global route. The global router's source (boxToGlobalRouting, as
+# read) maps a route guide to gcell centres counted from y = 0, while pins sit on gcells counted from the
+# die's lower edge. The two agree only where that edge lies on the gcell grid, as A's does. B's lower
+# edge lies 147.42 um up, 20.475 gcells of 7.2 um, and buffering stopped there with RSZ-0074 ("found
+# route to 1 pins, expected 5" on net _21536_, driver on the gcell centre y = 1,375.02 um, in r39);
+# guides routed again on B's own gcells stopped the same way. Where the gcell grid does not start on a
+# multiple of its pitch, each round therefore repairs setup without buffering and without design
+# repair; the slew and load passes after the rounds still upsize drivers or buffer them.
+proc gcells_from_origin {} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    if {$grid eq "NULL"} {
+        utl::error FLW 154 "the routed database has no gcell grid"
+    }
+    foreach lines [list [$grid getGridX] [$grid getGridY]] {
+        set pitch [expr {[lindex $lines 1] - [lindex $lines 0]}]
+        if {[lindex $lines 0] % $pitch} {
+            return 0
+        }
+    }
+    return 1
+}
+set eco_buffering [gcells_from_origin]
+if {!$eco_buffering} {
+    utl::warn FLW 155 "the gcell grid does not start on a multiple of its pitch, so the rounds repair without buffering"
+}
+
 # ROUNDS
 read_routed_parasitics
 lassign [worst_slacks] setup hold
@@ -641,7 +668,7 @@ if {$kept_database ne ""} {
             raise_late_registers $late_ports [dict keys $late_gates]
         }
         buffer_macro_pins [macro_pins_over $macro_pin_margin]
-        # Without buffering (eco_buffering 0) the round repairs setup by sizing, pin swaps and cloning alone
+        # Without buffering (see BUFFERING above) the round repairs setup by sizing, pin swaps and cloning
         if {$eco_buffering} {
             repair_design
             repair_timing -setup -setup_margin $setup_margin -verbose
