@@ -458,6 +458,34 @@ within 400 um and whose pins have at most 0.15 ns of slew at the slow
 corner, since in ``r32`` two registers moved onto an upper net of the
 solver's whole subtree reached 274 ps.
 
+Every legalization in the ECO holds the cells that the repair left as they
+were (placement status ``LOCKED``), so that only new and resized cells move
+and only their nets are routed again: on ``r39``'s routed database the two
+rounds then changed 285 and 28 cells, where they had changed 827 and 54,
+and the ECO ended 0.010 ns better. A round still loses its setup repair
+once its nets are routed: in round 1 of ``r40`` the setup repair resized 6
+cells and reached +0.003 ns, and the routed round read -0.107 ns, since the
+nets that the round's design repair and macro pin buffers make are timed
+without wire (EST-0027) while setup is repaired. The ECO therefore ends
+with up to two sizing passes (``sizing_passes``): setup repair by cell size
+alone, which makes no net, so the repair reads every other wire extracted;
+a pass that leaves setup worse, or a failing hold worse, gives the cells
+their sizes back. The resized cells still move to free sites and their nets
+are routed again: in ``r40`` A the first pass resized 4 cells on the solver
+path, moved them 41.6 um in all and went from -0.052 to -0.030 ns against
+the repair's +0.075 ns; the second resized 4 more and reached +0.065 ns,
+in the kit's Liberty.
+
+The resizer buffers a net along its global route, and the global router
+maps a route guide to gcells counted from y = 0 while it puts pins on gcells
+counted from the die's lower edge. The two agree where that edge lies on the
+gcell grid, as A's does; B's lies 20.475 gcells of 7.2 um up, and in ``r39``
+its first buffering stopped with RSZ-0074 (the route of net ``_21536_``
+found 1 of its 5 pins), also with guides routed again on B's own gcells.
+Where the gcell grid does not start on a multiple of its pitch, the rounds
+therefore repair setup by sizing, pin swaps and cloning, with no design
+repair; the slew and load passes still upsize drivers or buffer them.
+
 The final stage times the database once for each mode and corner, each in a
 session of its own in which the mode's SDC is read after the extracted wires,
 since the port delays count from the clock arrival that the wires decide.

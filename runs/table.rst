@@ -417,3 +417,12 @@ markers. Cell area is without fill.
      - 0
      - 739,422
      - ``r39_candidate.rst``
+   * - r40
+     - candidate of release 1.2, A and B signed off with ``--record``
+     - +0.065 (final, kit); +0.112 (sign-off)
+     - 0
+     - +0.052 (final, kit); +0.062 (sign-off)
+     - 0
+     - 0
+     - 739,439 / 739,439
+     - ``r40_candidate.rst``
