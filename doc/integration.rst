@@ -104,14 +104,14 @@ sink and the APB master must be clocked at that arrival:
    :header-rows: 1
 
    * - clock
-     - register arrival, slow corner (``r37``)
+     - register arrival, slow corner (``r41``)
      - mean
    * - ``clk``
-     - 1.666 to 2.661 ns
-     - 2.156 ns
+     - 2.061 to 2.658 ns
+     - 2.332 ns
    * - ``pclk``
-     - 0.878 to 0.909 ns
-     - 0.886 ns
+     - 0.688 to 0.747 ns
+     - 0.723 ns
 
 These are revision A's, measured by ``checks/clock_tree.tcl`` with 1.12
 times the extracted capacitance and the kit's Liberty. B keeps A's trees.
@@ -161,7 +161,7 @@ transition of 0.75 ns on the design, as the repository's SDC does, and
 ``make views`` fails a file without it. ``make views`` also times the view
 netlist and parasitics with each hand-off file and with the repository's SDC
 and requires the same slack on every port, path group and in all, within
-0.025 ns. The arrivals in the files of run ``r37`` (release 1.1), from its
+0.025 ns. The arrivals in the files of run ``r41`` (release 1.2), from its
 final database with the kit's Liberty and each corner's own parasitics,
 are:
 
@@ -172,16 +172,18 @@ are:
      - ``clk`` mean, late, early (ns)
      - ``pclk`` mean, late, early (ns)
    * - slow
-     - 2.030, 2.152, 1.910
-     - 0.836, 0.886, 0.786
+     - 2.201, 2.332, 2.070
+     - 0.683, 0.721, 0.640
    * - typical
-     - 1.283, 1.355, 1.198
-     - 0.526, 0.558, 0.493
+     - 1.380, 1.464, 1.296
+     - 0.415, 0.440, 0.389
    * - fast
-     - 0.861, 0.912, 0.802
-     - 0.353, 0.376, 0.331
+     - 0.921, 0.979, 0.862
+     - 0.264, 0.281, 0.247
 
-These are revision A's; B's files hold the same figures.
+These are revision A's; B's files hold the same figures but ``clk`` at the
+slow corner, whose register nearest the mean reads 2.330 late and 2.072
+early.
 
 Resets
 ------
@@ -203,7 +205,7 @@ Scan
 Eight chains are stitched by location: ``scan_in[6:0]`` to ``scan_out[6:0]``
 on ``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``pclk``, 5,338 flops in
 all (749 or 750 on each ``clk`` chain and 89 on the ``pclk`` chain in
-``r37``). ``scan_en`` = 1 shifts, and ``test_mode`` = 1 routes
+``r41``). ``scan_en`` = 1 shifts, and ``test_mode`` = 1 routes
 both resets around their synchronizers and lets ``scan_en`` open every clock
 gate. Sign-off's shift mode holds both at 1 with both clocks at 40 ns, and
 functional mode holds both at 0.
@@ -214,9 +216,10 @@ Cell libraries
 The flow repairs the block with the kit's cell Liberty (revision 0.1.4), and
 ``make views`` writes the timing models (``aml_*.lib``) from it. Sign-off
 times the block with the flow platform's copy (revision 0.1.3), which reads
-0.12 to 0.13 ns faster on the slowest paths at the slow corner. The block
-meets setup and hold in both. From the final databases of run ``r37``
-(release 1.1), the worst of func and shift mode: the kit's from the flow's
+the slowest paths faster at the slow corner (worst setup slack 0.047 ns
+larger in ``r41``, 0.12 to 0.13 ns in ``r37``). The block
+meets setup and hold in both. From the final databases of run ``r41``
+(release 1.2), the worst of func and shift mode: the kit's from the flow's
 final reports (``build/BLOCK/reports/final_corners.txt``), the platform's
 from sign-off:
 
@@ -228,25 +231,25 @@ from sign-off:
      - hold, fast corner
      - hold, slow corner
    * - A, kit 0.1.4 (models)
-     - +0.067 ns
-     - +0.045 ns
-     - +0.111 ns
+     - +0.065 ns
+     - +0.052 ns
+     - +0.175 ns
    * - A, platform 0.1.3 (sign-off)
-     - +0.221 ns
-     - +0.053 ns
-     - +0.129 ns
+     - +0.112 ns
+     - +0.062 ns
+     - +0.215 ns
    * - B, kit 0.1.4 (models)
-     - +0.067 ns
-     - +0.045 ns
-     - +0.111 ns
+     - +0.065 ns
+     - +0.052 ns
+     - +0.175 ns
    * - B, platform 0.1.3 (sign-off)
-     - +0.221 ns
-     - +0.053 ns
-     - +0.129 ns
+     - +0.112 ns
+     - +0.062 ns
+     - +0.215 ns
 
 A chip team that times the netlist and SPEF with either revision of the cell
 library, or reads the models beside it, sees the block meet its clocks.
-Sign-off of ``r37`` passes on both revisions under the release bars. B's
+Sign-off of ``r41`` passes on both revisions under the release bars. B's
 figures equal A's here, since B keeps A's routing outside the strip.
 
 SRAM views

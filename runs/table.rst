@@ -426,3 +426,12 @@ markers. Cell area is without fill.
      - 0
      - 739,439 / 739,439
      - ``r40_candidate.rst``
+   * - r41
+     - release 1.2: ``make signoff SIGNOFF_ARGS=--release`` of ``ab4bad6``, clean clone, A and B
+     - +0.065 (final, kit); +0.112 (sign-off)
+     - 0
+     - +0.052 (final, kit); +0.062 (sign-off)
+     - 0
+     - 0
+     - 739,439 / 739,439
+     - ``r41_release_1_2.rst``
