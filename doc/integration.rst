@@ -95,7 +95,8 @@ revisions (sign-off goal), which leaves 2.5% of the 3% to the chip's grid.
 Clocks
 ------
 
-``clk`` (7.0 ns) and ``pclk`` (20 ns) are asynchronous, and each port is
+``clk`` (7.0 ns) and ``pclk`` (20 ns) are asynchronous, the ``clk`` period
+shorter than the ``pclk`` period (:doc:`interface`, Ports), and each port is
 timed against the clock of its interface. Every port budget counts from the
 mean clock arrival at the block's registers, so the receiver, the result
 sink and the APB master must be clocked at that arrival:
@@ -192,8 +193,9 @@ Resets
 its reset value, the frame or mark in progress is dropped without a packet, a
 packet being sent is cut off (``res_valid`` falls at once), and the SRAM
 contents, templates included, are kept. While it is asserted, and until its
-release has reached ``pclk``, every APB access ends in its first cycle with
-``apb_pslverr``. ``presetn`` resets the APB slave alone: the access in
+release has reached ``pclk``, APB accesses end with ``apb_pslverr`` and no
+effect, in the ``pclk`` edges that the conflicts table of :doc:`interface`
+gives. ``presetn`` resets the APB slave alone: the access in
 progress ends without a response and ``apb_pready`` stays low until the
 release, and no ``clk`` register is touched. Each reset is asserted
 asynchronously and released through a two-stage synchronizer of its own

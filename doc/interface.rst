@@ -86,7 +86,8 @@ out.
      - 1 each
      -
      -
-     - 7.0 ns core clock, 20 ns APB clock, asynchronous
+     - 7.0 ns core clock, 20 ns APB clock, asynchronous. The ``clk``
+       period must be shorter than the ``pclk`` period.
    * - north
      - ``rst_n``, ``presetn``
      - in
@@ -293,7 +294,8 @@ The APB slave is APB3 on ``pclk``. Addresses are byte addresses, every
 register is 32 bits wide and ``apb_paddr[1:0]`` is ignored. An access that
 reaches the core has wait states (``apb_pready`` low); their number is not
 fixed, and is usually 4 to 8 ``pclk`` cycles. An access during a core reset
-ends in its first access cycle, as the conflicts table below gives. ``apb_pslverr`` and ``apb_prdata`` are valid in the
+ends with ``apb_pslverr``, in the ``pclk`` edges that the conflicts table
+below gives. ``apb_pslverr`` and ``apb_prdata`` are valid in the
 cycle with ``apb_pready`` high, and ``apb_prdata`` is 0 when
 ``apb_pslverr`` is set. ``apb_pslverr`` is low in every cycle with
 ``apb_pready`` low. The master must keep the setup phase (``apb_psel`` high,
@@ -323,8 +325,10 @@ writes.
      - ``STATUS``
      - R
      - 0
-     - bit 0 receiving, bit 1 processing, bit 2 sending, bit 3 busy (any of
-       the three, or an error packet waiting)
+     - bit 0 receiving (from an accepted ``pix_sof`` until the frame ends
+       or faults), bit 1 processing, bit 2 sending (a mark or error packet
+       is held or being sent), bit 3 busy (any of the three, or an error
+       packet waiting)
    * - 0x00C
      - ``CONFIG``
      - RW, locked
@@ -355,7 +359,8 @@ writes.
 Locked means that a write while ``STATUS.busy`` is 1 ends with
 ``apb_pslverr`` and changes nothing. ``STATUS.busy`` is 1 from an accepted
 ``pix_sof`` until the last word of that frame's packet has been transferred,
-and while an error packet waits. A ``TEMPLATE`` read while busy also ends
+or until its fault when its error packet is lost, and while an error packet
+waits. A ``TEMPLATE`` read while busy also ends
 with ``apb_pslverr``, because the template store is being read by the
 datapath. Reads of every other register are served at any time. An access
 to an unmapped address, and a write to ``ID``, ``STATUS`` or ``FRAMES``,
@@ -383,30 +388,50 @@ Meeting on one resource
      - served; clearing ``enable`` affects only later frames
    * - ``pix_sof`` while a mark is processed or its packet is being sent
      - frame ignored whole, ``DROPS`` counts it
+   * - ``pix_sof`` in the cycle in which the last word of a mark packet is
+       transferred
+     - the frame is accepted if ``CTRL.enable`` is 1; in the cycle before,
+       it is ignored whole and ``DROPS`` counts it
    * - ``pix_sof`` while ``CTRL.enable`` is 0
      - frame ignored whole, ``DROPS`` counts it
    * - ``pix_sof`` while a frame is received
      - current frame ends with an error packet (truncated), the new frame
        is accepted if ``CTRL.enable`` is 1
    * - frame error while an earlier error packet still waits
-     - the new error packet is lost and ``DROPS`` counts it
+     - the new error packet is lost and ``DROPS`` counts it when its
+       faulting beat comes two or more cycles before the cycle in which the
+       waiting packet's last word is transferred, and kept when it comes
+       later
    * - ``DROPS`` write in the cycle a drop is counted
      - the order is free: the counter is 0 or 1 afterwards
    * - ``trig_valid`` in the cycle of the accepted ``pix_sof``
      - the stamp belongs to the next frame
    * - ``rst_n`` asserted during an APB access
-     - the access ends with ``apb_pslverr``; a template write in it may or
-       may not have taken effect, and every register is at its reset value
-   * - APB access while ``rst_n`` is asserted, and until its release has
-       reached ``pclk`` (up to 8 ``pclk`` cycles after the release)
-     - ends in its first access cycle with ``apb_pslverr``, no effect
+     - the access ends with ``apb_pslverr``, except that one ending on the
+       first, second or third ``pclk`` edge after the assertion (up to the
+       fourth where the flag's first flip-flop resolves late) may end
+       normally, because the ``clk`` side completed it before the reset: a
+       read returns the value from before the reset, a register write is
+       then undone by the reset, and a template write has taken effect. A
+       template write that ends with ``apb_pslverr`` may or may not have
+       taken effect, and every register is at its reset value
+   * - APB access whose setup phase comes after ``rst_n`` is asserted,
+       until the release has reached ``pclk`` (up to 8 ``pclk`` cycles
+       after the release)
+     - ends with ``apb_pslverr`` and no effect: in its first access cycle
+       when its setup phase is on the third ``pclk`` edge after the
+       assertion or later, and after up to two wait states before that
+       (the fourth edge and three wait states where the flag's first
+       flip-flop resolves late)
    * - ``rst_n`` asserted during a packet
      - ``res_valid`` falls at once, and the packet is not sent again
    * - ``presetn`` asserted during an APB access
      - no response; if the ``clk`` side has seen the access it completes
        there
    * - APB access in the first cycle after ``presetn`` is released
-     - served normally, possibly with more wait states
-   * - pixel beats while ``rst_n`` is asserted and in the two ``clk``
-       cycles after its release
+     - served normally, possibly with more wait states; while the ``rst_n``
+       row above applies, it ends with ``apb_pslverr``, possibly after wait
+       states
+   * - pixel beats and triggers while ``rst_n`` is asserted and in the two
+       ``clk`` cycles after its release
      - ignored

@@ -33,8 +33,8 @@ Frame reception
 
 A frame starts with an accepted beat that has ``pix_sof`` set. Every valid
 beat is appended to the current line, and a beat with ``pix_eol`` or
-``pix_eof`` ends the line. A beat with ``pix_eof`` ends the frame. The
-frame is then checked, and the first fault found decides its error flag:
+``pix_eof`` ends the line. A beat with ``pix_eof`` ends the frame. Each
+beat is checked as it arrives, and the first fault decides the error flag:
 
 - the frame is truncated when a beat with ``pix_sof`` arrives before
   ``pix_eof``;
@@ -46,15 +46,19 @@ frame is then checked, and the first fault found decides its error flag:
   H is under 48.
 
 After a fault the rest of the frame is ignored and nothing more is written to
-the stores. The frame ends with an error packet (two words, only the error
-flag set). A ``pix_sof`` that truncates a frame also starts the next frame,
-so a lost ``pix_eof`` costs one frame and never stalls the block.
+the stores. The frame ends with a two-word error packet. The error packet is
+formed at the faulting beat, without waiting for ``pix_eof``, and the frame
+is then over. A ``pix_sof`` that truncates a frame also starts the next
+frame, so a lost ``pix_eof`` costs one frame and never stalls the block. A
+frame stays open, with no time-out, until ``pix_eof``, the next ``pix_sof``
+or ``rst_n``.
 
 A frame is accepted only when ``CTRL.enable`` is 1 and the sequencer is idle
 or receiving. A ``pix_sof`` that arrives while a mark is processed, while its
 result packet is still being sent, or while ``CTRL.enable`` is 0 is ignored
 together with every beat up to the next ``pix_sof``, and ``DROPS`` counts it.
-Valid beats outside a frame are ignored.
+An error packet that waits for the sink does not stop a frame from being
+accepted. Valid beats outside a frame are ignored.
 
 Gradients
 ---------
@@ -69,7 +73,7 @@ inner pixel (1 <= x <= W-2, 1 <= y <= H-2)::
 so g lies in 0..255 and needs no saturation. Border pixels (x = 0, x = W-1,
 y = 0, y = H-1) have g = 0. Dividing the magnitude by 8 keeps the shape of a
 step edge: a step of 255 levels that covers 70 % of one column gives
-gradients of 89, 128 and 38 across it, not three saturated values, so the
+gradients of 89, 128 and 39 across it, not three saturated values, so the
 refinement follows a sub-pixel move of the mark.
 
 The hardware follows the block processing of "Optimizing Parallel FIR
@@ -265,6 +269,19 @@ The requirement is that the last result word is transferred within 26,000
 cycles of the frame's last pixel beat, with the sink ready. The testbench
 measures the largest such figure over a sustained workload.
 
+With the sink ready, the last result word is transferred at most 16,978
+cycles after the frame's last beat. That is the figure of a 128 x 64 frame
+whose 16 enabled segments all fit: a smaller frame has fewer template
+positions, a disabled segment takes no cycles, and the line solution of a
+segment without a fit ends early. The bench's workload takes at most 16,720
+cycles, in frames with two segments outside the frame, whose line solutions
+end 129 cycles early each. A ``pix_sof`` is accepted again from the cycle in
+which that word is transferred (:doc:`interface`, Meeting on one resource),
+so at the minimum spacing of 28,000 cycles every frame is accepted whose
+beats end at least 16,978 cycles before the next ``pix_sof``, that is within
+11,022 cycles of its own ``pix_sof``. A 128 x 64 frame at full rate ends
+2,047 cycles after its ``pix_sof``.
+
 Read pipeline
 -------------
 
@@ -288,7 +305,8 @@ Clocks and resets
 -----------------
 
 ``clk`` (7.0 ns) runs the whole datapath, the registers and the template
-port. ``pclk`` (20 ns) runs only the APB slave, and the two are asynchronous.
+port. ``pclk`` (20 ns) runs only the APB slave, and the two are
+asynchronous, with the ``clk`` period shorter than the ``pclk`` period.
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
 is asserted asynchronously and released through a two-stage reset
 synchronizer of its own domain. In test mode (``test_mode`` = 1) the
@@ -316,7 +334,8 @@ without that set before the slave uses it, so ``apb_pready`` and
 ``apb_pslverr`` only ever change on a ``pclk`` edge. While the delayed flag
 is set, every APB access ends in its first access cycle with ``apb_pslverr``
 and changes nothing, and an access that was waiting for its acknowledge when
-the flag rose ends with ``apb_pslverr``.
+the flag rose ends with ``apb_pslverr``. The conflicts table of
+:doc:`interface` gives the outcome in ``pclk`` edges from the assertion.
 
 A reset of ``presetn`` alone ends the access in progress without a response
 and holds the APB port idle (``apb_pready`` low) until the release. An access
