@@ -193,9 +193,8 @@ Resets
 its reset value, the frame or mark in progress is dropped without a packet, a
 packet being sent is cut off (``res_valid`` falls at once), and the SRAM
 contents, templates included, are kept. While it is asserted, and until its
-release has reached ``pclk``, APB accesses end with ``apb_pslverr`` and no
-effect, in the ``pclk`` edges that the conflicts table of :doc:`interface`
-gives. ``presetn`` resets the APB slave alone: the access in
+release has reached ``pclk``, APB accesses end as the conflicts table of
+:doc:`interface` gives. ``presetn`` resets the APB slave alone: the access in
 progress ends without a response and ``apb_pready`` stays low until the
 release, and no ``clk`` register is touched. Each reset is asserted
 asynchronously and released through a two-stage synchronizer of its own

@@ -294,9 +294,8 @@ The APB slave is APB3 on ``pclk``. Addresses are byte addresses, every
 register is 32 bits wide and ``apb_paddr[1:0]`` is ignored. An access that
 reaches the core has wait states (``apb_pready`` low); their number is not
 fixed, and is usually 4 to 8 ``pclk`` cycles. An access during a core reset
-ends with ``apb_pslverr``, in the ``pclk`` edges that the conflicts table
-below gives. ``apb_pslverr`` and ``apb_prdata`` are valid in the
-cycle with ``apb_pready`` high, and ``apb_prdata`` is 0 when
+ends as the conflicts table below gives. ``apb_pslverr`` and ``apb_prdata``
+are valid in the cycle with ``apb_pready`` high, and ``apb_prdata`` is 0 when
 ``apb_pslverr`` is set. ``apb_pslverr`` is low in every cycle with
 ``apb_pready`` low. The master must keep the setup phase (``apb_psel`` high,
 ``apb_penable`` low) to one cycle, as APB3 requires, and the response to a
@@ -399,7 +398,8 @@ Meeting on one resource
        is accepted if ``CTRL.enable`` is 1
    * - frame error while an earlier error packet still waits
      - the new error packet is lost and ``DROPS`` counts it when its
-       faulting beat comes two or more cycles before the cycle in which the
+       faulting beat comes two or more cycles (three or more when the frame
+       faults on its own ``pix_sof`` beat) before the cycle in which the
        waiting packet's last word is transferred, and kept when it comes
        later
    * - ``DROPS`` write in the cycle a drop is counted
